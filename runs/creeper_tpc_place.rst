@@ -1,10 +1,7 @@
 creeper_tpc placement, scan enable and placed state
 ====================================================
 
-.. image:: creeper_tpc_place.png
-   :width: 300
-
-The picture, written by ``make top-picture``, has north up. The west strip holds each lane's slice registers, the east strip the merger, the north end the descriptors, the in-flight queue and the register block, and the south end the APB half of the crossing. The lane views are now written from the lane's placed database (``make top-lane-views``, one session a corner, lane clock ideal). Every figure below that crosses a lane pin rests on that abstract and is an estimate.
+These runs were on the first lane outline (146.88 x 58.86 um). The lane views were written from the lane's placed database (one session a corner, lane clock ideal), so every figure below that crosses a lane pin rests on that abstract and is an estimate.
 
 Scan enable
 -----------

@@ -79,6 +79,20 @@ proc clock_buffer {master name x y loads} {
   return [$buffer findITerm A]
 }
 
+# Clock-tree inputs (a buffer's A, a clock gate's CLK) that a net drives
+proc clock_branches {net} {
+  set branches {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set output [$inst getFirstOutput]
+    if {![$iterm isOutputSignal] && [regexp {^(BUF|ICG)} [[$inst getMaster] getName]] && $output ne "NULL" && \
+      [$output getNet] ne "NULL"} {
+      lappend branches $iterm
+    }
+  }
+  return $branches
+}
+
 # Insertion delay and skew of each group of clock sinks at each corner. A lane counts with its own insertion
 # delay added to the arrival at its pin, so its row compares the lane's registers with the top's.
 proc clock_report {file} {

@@ -1,19 +1,5 @@
 source [file join [file dirname [info script]] clock.tcl]
 
-# Clock-tree inputs (a buffer's A, a clock gate's CLK) that a net drives
-proc clock_branches {net} {
-  set branches {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    set output [$inst getFirstOutput]
-    if {![$iterm isOutputSignal] && [regexp {^(BUF|ICG)} [[$inst getMaster] getName]] && $output ne "NULL" && \
-      [$output getNet] ne "NULL"} {
-      lappend branches $iterm
-    }
-  }
-  return $branches
-}
-
 # Latest register arrival below a net. Kept for every branch input on the way, and for the registers that hang
 # on a net directly, which can be delayed together as a branch of their own.
 proc subtree_latest {net} {
