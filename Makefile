@@ -289,6 +289,8 @@ test-checks: $(LANE_RESULTS)/3_3_place_gp.odb
 # CONTINUOUS INTEGRATION
 
 -include $(CREEPER_ROOT)/flow/creeper_tpc.mk
+include $(CREEPER_ROOT)/flow/flat/flat.mk
+include $(CREEPER_ROOT)/flow/signoff.mk
 
 .PHONY: ci
 ci:

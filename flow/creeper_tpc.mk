@@ -46,7 +46,7 @@ TOP_CTS_INPUTS = $(TOP_STAMPS)/place.hash $(addprefix $(TOP_FLOW)/,cts_lanes.tcl
   lane_clock.tcl leaf_balance.tcl lane_balance.tcl)
 TOP_GRT_INPUTS = $(TOP_STAMPS)/cts.hash $(TOP_FLOW)/fastroute.tcl
 TOP_ROUTE_INPUTS = $(TOP_STAMPS)/grt.hash $(TOP_FLOW)/route.tcl
-TOP_FINAL_INPUTS = $(TOP_STAMPS)/route.hash $(addprefix $(TOP_FLOW)/,final_report.tcl clock.tcl)
+TOP_FINAL_INPUTS = $(TOP_STAMPS)/route.hash $(addprefix $(TOP_FLOW)/,rename.tcl final_report.tcl clock.tcl)
 
 # LANE VIEWS FROM THE PLACED LANE
 # Each corner is written in a session of its own, because with both loaded the fast view takes the slow
@@ -117,7 +117,7 @@ $(TOP_STAMPS)/final.hash: $(TOP_RESULTS)/5_route.odb always
 	$(call content_stamp,$(TOP_FINAL_INPUTS),$(TOP_ORFS_SETTINGS))
 
 $(TOP_RESULTS)/6_final.odb: $(TOP_STAMPS)/final.hash
-	$(TOP_ORFS) do-finish
+	$(TOP_ORFS) PRE_FINAL_REPORT_TCL=$(TOP_FLOW)/rename.tcl do-finish
 
 # GDS
 # The stamp also holds the lane's GDS, so the top is streamed again once the lane's exists or changes.

@@ -18,6 +18,7 @@ run,level,what changed,stage reached,setup wns ps,setup tns ps,hold wns ps,overf
 17,tpc_lane,tree of BUFx8; macro_mw for the SRAMs and scan_in budget in func in the sign-off configuration,sign-off (gatesim failed in the top's RTL),+206.8 (sign-off SS),0,+4.6 (sign-off FF),0 (global route),0,2644,tpc_lane_signoff_2.rst
 18,tpc_lane,hold margin 12 ps,sign-off (gatesim failed in the top's RTL),+221.3 (sign-off SS),0,+4.6 (sign-off FF),0 (global route),0,2661,tpc_lane_signoff_2.rst
 19,tpc_lane,rebuild from synthesis after tidying the clock hook (same netlist and layout as run 18); sign-off figures recorded,sign-off (gatesim failed in the top's RTL),+221.3 (sign-off SS),0,+4.6 (sign-off FF),0 (global route),0,2661,tpc_lane_signoff_2.rst
+20,tpc_lane,top assertions armed by reset (lane layout of run 19); SIGNOFF PASS,sign-off (SIGNOFF PASS),+221.3 (sign-off SS),0,+4.6 (sign-off FF),0 (global route),0,2661,tpc_lane_signoff_3.rst
 1,creeper_tpc,first placement; lane views from the lane's floorplan; no seed,detailed placement,-478.3,-11517.2,-,-,not run,-,creeper_tpc_place_register_block.rst
 2,creeper_tpc,region fence for the APB register block,global placement failed (GPL-0305),-,-,-,-,not run,-,creeper_tpc_place_register_block.rst
 3,creeper_tpc,RTL update with replicated dispatch slices; no seed,detailed placement,-478.4,-16295.5,-,-,not run,-,creeper_tpc_place_register_block.rst
@@ -25,3 +26,5 @@ run,level,what changed,stage reached,setup wns ps,setup tns ps,hold wns ps,overf
 5,creeper_tpc,APB half of the crossing seeded in the south region,detailed placement,+50.9,0,-,-,not run,-,creeper_tpc_place_register_block.rst
 6,creeper_tpc,lane views from the lane's placed database; RTL update,detailed placement,-4.3,-8.5,-,-,not run,-,creeper_tpc_place.rst
 7,creeper_tpc,flow constraints without case analysis,detailed placement,+49.0,0,-0.3 (ideal clocks),-,not run,3110,creeper_tpc_place.rst
+12,creeper_tpc,first routed top; tree balanced with the platform clock-wire figures,final report (SPEF read with 410 clock nets unannotated),+20.2 (flow SS),0,-42.1 (flow FF),0,3,-,creeper_tpc_route.rst
+t1,creeper_tpc,make top from synthesis with clock wires fitted to extraction; clock buffers renamed in the final stage,GDS; signoff slack and clocks only,-5.0 (sign-off SS),-5.0,-19.9 (sign-off shift SS),0,0,4437.6,creeper_tpc_route.rst

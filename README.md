@@ -8,7 +8,7 @@ The picture is the placed lane (make lane-picture), with S0, S2 and S1, S3 in on
 
 ## Targets and results
 
-The figures come from commit a4b2176 and the runs named in each row. Sign-off figures of the lane are from its latest whole `signoff run` on the routed database (runs/tpc_lane_signoff_2.rst, runs 18 and 19); the top has not yet had a whole run.
+The lane's figures come from its run 20 (runs/tpc_lane_signoff_3.rst), a whole `signoff run` on the routed lane of runs 18 and 19 with the top RTL of commit 94b8e26. The top's routed figures come from run t1 (runs/creeper_tpc_route.rst), built by `make top` from commit 94b8e26 with the final stage of the commit that added flow/creeper_tpc/rename.tcl. The top has had sign-off's slack and clocks checks only.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
@@ -24,7 +24,15 @@ The figures come from commit a4b2176 and the runs named in each row. Sign-off fi
 | Top cells (synthesis, lanes apart) | 40,000 ceiling | 16,982 (15,988 without buffers) | runs/creeper_tpc_place.rst |
 | Lane placed setup WNS, slow corner | no worse than -50 ps | +263.7 ps | runs/tpc_lane_placement.rst |
 | Top placed setup WNS, slow corner | no worse than -50 ps | +126.0 ps (ideal clocks, lane views from the routed lane) | runs/creeper_tpc_outline.rst, run 12 |
-| Lane routed setup and hold, sign-off | 0 ps | setup +221.3 ps (func, SS), hold +4.6 ps (FF) | signoff, lane, run 19 |
+| Lane routed setup and hold, sign-off | 0 ps | setup +221.3 ps (func, SS), hold +4.6 ps (FF) | signoff, lane, run 20 |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | signoff, lane, run 20 |
+| Top routed setup, sign-off | 0 ps | -5.0 ps (func, SS, 1 endpoint) | signoff slack, top, run t1 |
+| Top routed hold, sign-off | 0 ps | -19.9 ps (shift, SS, 3 scan inputs), func passes | signoff slack, top, run t1 |
+| Top port skew, clock-pin slew | 50 ps, 60 ps | 51.0 ps, 64.8 ps | signoff clocks, top, run t1 |
+| Flat timing, top with eight lanes | 0 ps | func setup +9.7 ps, hold +0.6 ps; shift hold -24.7 ps | flow/flat, run t1 |
+| Scan shift, final netlists | every chain | lane 4 chains, top 40 chains with the lanes | tests/scan, lane run 19, top run t1 |
+| Four-state reset, final netlists | no unknown control output | passes | tests/fourstate, top run t1 |
+| Residual loop and same-slot start, measured | 16 and 14 cycles | 13 and 1 cycles | tests/bounds |
 | Lane static IR drop | 1.0% (share of 3%) | 0.36% at 32.7 mW, SRAMs at 6 mW each | signoff ir, lane, run 18 |
 | Lane DRC, LVS | clean | no rule beyond the stock ones, LVS clean | signoff drc, lvs, lane, run 18 |
 | SLVT share | at most 35% | lane 14.9% placed, top 5.0% placed | flow/audit |
@@ -34,18 +42,13 @@ The figures come from commit a4b2176 and the runs named in each row. Sign-off fi
 
 ## Status
 
-The design is not signed off. No level has had SIGNOFF PASS.
+The design is not signed off. The lane gives SIGNOFF PASS (run 20). The top is routed and streamed to GDS (run t1) but has had no whole sign-off run. The misses known so far stand in signoff/pending:
 
-Closed: the specification, interface and integration notes, the reference model, the full RTL of both levels, the testbench with every run passing, coverage and mutants in CI, the restricted cell list and its audit, the constraints of both levels and modes, and placement of both levels at 1.0 GHz within the target.
+- Top setup -5.0 ps at one input (dma_req_ready) and hold -19.9 ps on three scan inputs in shift, which the flow repairs in func only.
+- Top port skew 51.0 ps against 50 ps, and clock-pin slew 64.8 ps against 60 ps on five flops.
+- Flat timing fails on the same three scan inputs.
 
-Open:
-
-- The lane's latest whole sign-off run (run 19) fails only gatesim. gatesim fails from random starts in the top's RTL, because assertions in the top's units are disabled by the pipelined unit reset, which is itself random before the reset reaches it. The assertions must be qualified by the core_rst_n pin as well.
-- The top's clock tree, routing, GDS and sign-off run are in progress and not yet recorded.
-- The scan shift and four-state simulations exist (tests/scan, tests/fourstate) but have not been run on final netlists, and flat timing across the hierarchy is not written yet.
-- RTL freeze is not declared. The outline joins the limits at freeze.
-- signoff/pending is not written yet, so the open items above are listed here and in runs/.
-
+Not done yet: a whole top sign-off run (DRC, LVS, IR drop with the bump array, power), a hold ECO on the routed top (a first script reported hundreds of thousands of router violations and is not in the flow), `make signoff` from a clean checkout, and RTL freeze. The outline proposed for freeze is the one in the table.
 
 ## Tools
 
@@ -63,6 +66,9 @@ The project needs these installed tools:
 | `make platform` | Writes the restricted copy of the ASAP7 platform under build/ |
 | `make lane-place` | Lane from RTL through detailed placement |
 | `make top-place` | Top through detailed placement, with the lane's views |
+| `make top` | Top to GDS, merged with the lane's GDS |
+| `make flat-timing` | Flat timing of the top with the eight lane netlists and their SPEF |
+| `make signoff` | Every level to GDS, then sign-off and the project's own checks, summed up in build/signoff/summary.txt |
 | `python3 model/check_model.py` | Self-check of the reference model |
 
 `make ci` runs the function checks of both levels (bench, coverage and mutants) in `signoff`, the model and four-state checks with their bad cases, the lane flow through global placement with its checks, the audit and floorplan checks on their bad cases, and `signoff --early` on both levels.
