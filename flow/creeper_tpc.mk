@@ -43,7 +43,7 @@ TOP_FLOORPLAN_INPUTS = $(TOP_STAMPS)/synth.hash $(addprefix $(TOP_FLOW)/,plan.tc
   lanes.tcl pins.tcl pdn.tcl bumps.tcl) $(wildcard $(CREEPER_ROOT)/flow/scan/*.tcl)
 TOP_PLACE_INPUTS = $(TOP_STAMPS)/floorplan.hash $(addprefix $(TOP_FLOW)/,place.tcl place_release.tcl rc.tcl)
 TOP_CTS_INPUTS = $(TOP_STAMPS)/place.hash $(addprefix $(TOP_FLOW)/,cts_lanes.tcl cts_repair.tcl clock.tcl \
-  lane_clock.tcl leaf_balance.tcl lane_balance.tcl)
+  leaf_split.tcl lane_clock.tcl leaf_balance.tcl lane_balance.tcl)
 TOP_GRT_INPUTS = $(TOP_STAMPS)/cts.hash $(TOP_FLOW)/fastroute.tcl
 TOP_ROUTE_INPUTS = $(TOP_STAMPS)/grt.hash $(TOP_FLOW)/route.tcl
 TOP_FINAL_INPUTS = $(TOP_STAMPS)/route.hash $(addprefix $(TOP_FLOW)/,rename.tcl final_report.tcl clock.tcl)
@@ -65,10 +65,16 @@ endif
 
 # FLOW CONSTRAINTS
 # The flow reads the func constraints without their case analysis, so that the scan_en and test_mode nets are
-# buffered and the shift paths get hold repair. Sign-off holds both controls by case analysis in each mode.
-$(TOP_WORK)/creeper_tpc_flow.sdc: $(CREEPER_ROOT)/constraints/creeper_tpc_func.sdc
+# buffered and the shift paths get hold repair. Sign-off holds both controls by case analysis in each mode. The
+# four exceptions on the scan ports give way to their shift budget (flow_scan.sdc), so that the scan inputs get hold
+# repair too. The rule fails unless it finds exactly two case settings and four scan exceptions.
+$(TOP_WORK)/creeper_tpc_flow.sdc: $(CREEPER_ROOT)/constraints/creeper_tpc_func.sdc $(TOP_FLOW)/flow_scan.sdc
 	mkdir -p $(dir $@)
-	grep -v '^set_case_analysis' $< > $@
+	awk '/^set_case_analysis/ {cases++; next} /^set_(max_delay|false_path) .*scan_(in|out)/ {scan++; next} {print} \
+	  END {if (cases != 2 || scan != 4) {print "flow constraints: " cases+0 " case settings and " scan+0 \
+	  " scan exceptions, expected 2 and 4" > "/dev/stderr"; exit 1}}' $< > $@.tmp
+	cat $(TOP_FLOW)/flow_scan.sdc >> $@.tmp
+	mv $@.tmp $@
 
 # SYNTHESIS
 $(TOP_STAMPS)/synth.hash: $(PLATFORM_READY) $(TOP_LANE_FILES) $(TOP_WORK)/creeper_tpc_flow.sdc always

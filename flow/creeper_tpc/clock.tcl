@@ -63,6 +63,18 @@ proc low_mean_high {values} {
   return [list [tcl::mathfunc::min {*}$values] $mean [tcl::mathfunc::max {*}$values]]
 }
 
+# Centre in dbu, the mean of the sinks
+proc sink_centre {iterms} {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found sink_x sink_y
+    incr x $sink_x
+    incr y $sink_y
+  }
+  return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+
 # Creates a clock buffer at a location in dbu and moves the loads to a new net behind it
 proc clock_buffer {master name x y loads} {
   set block [ord::get_db_block]

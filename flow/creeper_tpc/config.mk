@@ -50,6 +50,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/cts_repair.tcl
 export TOP_FLOW_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
+# The flow's SDC holds the port budgets at the mean arrival of the placed tree, and sign-off counts them from the
+# routed one. Run t1 read an input path 32 ps worse at sign-off than in the flow's report, so setup is repaired
+# with a margin.
+export SETUP_SLACK_MARGIN = 25
 
 # ROUTING
 export FASTROUTE_TCL = $(TOP_FLOW)/fastroute.tcl

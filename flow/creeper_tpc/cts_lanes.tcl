@@ -26,18 +26,6 @@ foreach iterm [$root_net getITerms] {
   dict lappend sinks $region $iterm
 }
 
-# Region centre in dbu, the mean of its sinks
-proc sink_centre {iterms} {
-  set x 0
-  set y 0
-  foreach iterm $iterms {
-    lassign [$iterm getAvgXY] found sink_x sink_y
-    incr x $sink_x
-    incr y $sink_y
-  }
-  return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
-}
-
 # Puts buffers along a path of corner points in dbu, at most a spacing apart, and hangs the loads on the last one.
 # Returns the input of the first.
 proc clock_trunk {name corners loads} {

@@ -1,3 +1,4 @@
+source [file join [file dirname [info script]] leaf_split.tcl]
 source [file join [file dirname [info script]] lane_clock.tcl]
 source [file join [file dirname [info script]] leaf_balance.tcl]
 source [file join [file dirname [info script]] lane_balance.tcl]
