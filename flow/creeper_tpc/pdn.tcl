@@ -20,7 +20,8 @@ add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing [expr {5.4 - 0.544}] -p
 add_pdn_stripe -grid top -layer M8 -width $m9_width -spacing [expr {$m9_pitch / 2 - $m9_width}] -pitch $m9_pitch -offset 2.0
 add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing [expr {$m9_pitch / 2 - $m9_width}] -pitch $m9_pitch -offset 2.0
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+# Default V6 cuts in the stacks from M2 to M7 stand closer than the 45 nm rule, so they are spread too.
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8}
 # Default V8 arrays fail the GDS wire check, so the cuts are spread.
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
