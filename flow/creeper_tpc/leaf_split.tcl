@@ -3,8 +3,9 @@ source [file join [file dirname [info script]] clock.tcl]
 # LEAF SPLIT
 # In the 12 um strips the tree builder clusters up to 12 registers along the strip, some over 150 um of it, and its
 # leaf nets then reach 100 ps of slew at the slow corner with the far registers late. Each long leaf keeps the
-# registers nearest its buffer, and the rest go in groups to copies of the buffer, placed among them and fed from
-# the buffer's own input net, so the tree keeps its depth. The branch balance that follows evens out the copies.
+# registers nearest its buffer, and the buffer moves among them. The rest go in groups to copies of the buffer,
+# placed among them and fed from the buffer's own input net, so the tree keeps its depth. The branch balance that
+# follows evens out the copies.
 set ::leaf_span [ord::microns_to_dbu 24.0]   ;# sinks' half perimeter a leaf may reach
 set ::leaf_splits 0
 
@@ -72,6 +73,8 @@ foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   for {set index 0} {$index < [llength $groups]} {incr index} {
     if {$index == $nearest} {
+      lassign [sink_centre [lindex $groups $index]] x y
+      $inst setLocation $x $y
       continue
     }
     lassign [sink_centre [lindex $groups $index]] x y
