@@ -5,6 +5,8 @@ SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_ROWS_DIR := $(SIGNOFF_OUT)/rows
 SIGNOFF_PENDING := $(CREEPER_ROOT)/signoff/pending
 SIGNOFF_BOUNDS_THREADS := 4
+# Extra arguments to both sign-off runs, such as --record once a change has moved the recorded figures.
+SIGNOFF_ARGS ?=
 
 # The databases judged, which are the final ones of each level unless given otherwise.
 SIGNOFF_LANE_NETLIST ?= $(LANE_RESULTS)/6_final.v
@@ -45,7 +47,7 @@ SIGNOFF_SHELL = mkdir -p $(SIGNOFF_ROWS_DIR); rm -f $@.partial; \
 # Only SIGNOFF PASS passes. OPEN lists the checks whose misses stand in signoff/pending.
 define signoff_level
 	@$(SIGNOFF_SHELL); \
-	cd $(CREEPER_ROOT) && signoff run signoff/$(1).toml --out $(SIGNOFF_OUT)/$(1) -j $(2) \
+	cd $(CREEPER_ROOT) && signoff run signoff/$(1).toml --out $(SIGNOFF_OUT)/$(1) -j $(2) $(SIGNOFF_ARGS) \
 	  > $(SIGNOFF_OUT)/$(1).log 2>&1 || true; \
 	verdict=$$(grep '^SIGNOFF ' $(SIGNOFF_OUT)/$(1).log | tail -1 | cut -d' ' -f2 || true); \
 	case "$$verdict" in \
