@@ -5,6 +5,7 @@ TOP_REPORTS := $(TOP_WORK)/reports/asap7/creeper_tpc/base
 TOP_LOGS := $(TOP_WORK)/logs/asap7/creeper_tpc/base
 TOP_STAMPS := $(TOP_WORK)/stamps
 TOP_THREADS := 5
+TOP_ROUTE_THREADS := 12          # detailed routing, which runs alone
 
 # LANE VIEWS
 # The lane flow writes the views of the routed lane into build/tpc_lane/views. Until it has, the top writes its
@@ -113,10 +114,10 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/grt.hash
 
 # DETAILED ROUTE AND FILL CELLS
 $(TOP_STAMPS)/route.hash: $(TOP_RESULTS)/5_1_grt.odb always
-	$(call content_stamp,$(TOP_ROUTE_INPUTS),$(TOP_ORFS_SETTINGS))
+	$(call content_stamp,$(TOP_ROUTE_INPUTS),$(TOP_ORFS_SETTINGS) NUM_CORES=$(TOP_ROUTE_THREADS))
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route.hash
-	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # FINAL REPORT
 $(TOP_STAMPS)/final.hash: $(TOP_RESULTS)/5_route.odb always
