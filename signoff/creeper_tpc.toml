@@ -68,3 +68,49 @@ driver = "BUFx4_ASAP7_75t_R"
 name = "tx_*"
 modes = ["shift"]
 load_ff = 8.0
+
+# CLOCK-DOMAIN CROSSINGS
+# The APB registers reach the core through a four-phase handshake. Each flag and the core's reset state cross
+# through a tpc_sync2, and the operands and the reply are held until the flag that loads them has crossed.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_crossing_apb.request", "u_crossing_apb.seen", "u_crossing_core.acknowledge", "u_crossing_core.fresh"]
+reason = "handshake flags of the APB crossing, each into a tpc_sync2 of the other clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_rst_n"]
+to = ["u_crossing_apb.u_reset_sync.stage1"]
+modes = ["func"]
+reason = "apb_rst_n is asynchronous and enters the APB domain only through its tpc_sync2"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_crossing_core.down"]
+modes = ["func"]
+reason = "the core domain's reset state, read in the APB domain through u_down_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_crossing_apb.hold_write", "u_crossing_apb.hold_address", "u_crossing_apb.hold_data"]
+to = ["u_crossing_core.command_write", "u_crossing_core.command_address", "u_crossing_core.command_data"]
+reason = "held from the request's rise until its acknowledge, and loaded on the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_crossing_core.response_error", "u_crossing_core.response_data"]
+to = ["u_crossing_apb.apb_pslverr", "u_crossing_apb.apb_prdata"]
+reason = "held from the acknowledge's rise, and loaded on the synchronised acknowledge"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["lane_gen[*].u_lane.scan_in"]
+modes = ["func"]
+reason = "the lanes' chains carry nothing in func mode, where scan_en holds every scan flop on D"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "core_rst_n is synchronous to core_clk at the NIC (integration notes), bounded to one period by set_max_delay"
