@@ -9,20 +9,24 @@ set core_south [ord::dbu_to_microns [$core yMin]]
 set core_north [ord::dbu_to_microns [$core yMax]]
 set pad_points {-6.4 -3.2 0.0 3.2 6.4}
 
+# Centre of each M9 strap of a net, with the strap's south and north ends. The straps stop at the last M8 strap
+# of their net, so a pad point beyond an end would feed no wire.
 proc m9_straps {net} {
   set straps {}
   foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
     foreach box [$swire getWires] {
       if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
-        lappend straps [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+        dict set straps [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+          [list [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box yMax]]]
       }
     }
   }
-  return [lsort -real -unique $straps]
+  return $straps
 }
 
-set vdd_straps [m9_straps VDD]
-set vss_straps [m9_straps VSS]
+set strap_ends [dict create VDD [m9_straps VDD] VSS [m9_straps VSS]]
+set vdd_straps [lsort -real [dict keys [dict get $strap_ends VDD]]]
+set vss_straps [lsort -real [dict keys [dict get $strap_ends VSS]]]
 set columns [dict create VDD {} VSS {}]
 for {set index 0} {$index < [llength $vdd_straps]} {incr index 3} {
   set x [lindex $vdd_straps $index]
@@ -40,11 +44,12 @@ foreach {net row_offset} {VDD 0.25 VSS 0.75} {
   set points {}
   set bumps 0
   foreach x [dict get $columns $net] {
+    lassign [dict get $strap_ends $net $x] strap_south strap_north
     for {set y [expr {$core_south + $row_offset * $::bump_pitch}]} {$y < $core_north} {set y [expr {$y + $::bump_pitch}]} {
       incr bumps
       foreach step $pad_points {
         set point [expr {$y + $step}]
-        if {$point > $core_south && $point < $core_north} {
+        if {$point > $strap_south && $point < $strap_north} {
           lappend points [format {["M9", %.3f, %.3f]} $x $point]
         }
       }
