@@ -71,7 +71,7 @@ The project needs these installed tools:
 | `make signoff` | Every level to GDS, then sign-off and the project's own checks, summed up in build/signoff/summary.txt |
 | `python3 model/check_model.py` | Self-check of the reference model |
 
-`make ci` runs the function checks of both levels (bench, coverage and mutants) in `signoff`, the model and four-state checks with their bad cases, the lane flow through global placement with its checks, the audit and floorplan checks on their bad cases, and `signoff --early` on both levels.
+`make ci` runs the function checks in `signoff` (bench, coverage and mutants at the top, bench and coverage at the lane), the model and four-state checks with their bad cases, the lane flow through global placement with its checks, the audit and floorplan checks on their bad cases, and `signoff --early` on both levels.
 
 ## Layout of the repository
 
