@@ -114,3 +114,29 @@ scheme = "other"
 from = ["core_rst_n"]
 modes = ["func"]
 reason = "core_rst_n is synchronous to core_clk at the NIC (integration notes), bounded to one period by set_max_delay"
+
+# CONSTANT OUTPUTS AND UNREAD INPUTS
+# Fields of the read request word that the interface note fixes (Interface of creeper-tpc, section Read request):
+# the byte address below the page and above it, the length of 4096 bytes, and the top bits.
+[[allow]]
+what = "constant_output"
+names = ["dma_req_data[0]", "dma_req_data[1]", "dma_req_data[2]", "dma_req_data[3]", "dma_req_data[4]", "dma_req_data[5]", "dma_req_data[6]", "dma_req_data[7]", "dma_req_data[8]", "dma_req_data[9]", "dma_req_data[10]", "dma_req_data[11]",
+  "dma_req_data[60]", "dma_req_data[61]", "dma_req_data[62]", "dma_req_data[63]",
+  "dma_req_data[64]", "dma_req_data[65]", "dma_req_data[66]", "dma_req_data[67]", "dma_req_data[68]", "dma_req_data[69]", "dma_req_data[70]", "dma_req_data[71]", "dma_req_data[72]", "dma_req_data[73]", "dma_req_data[74]", "dma_req_data[75]", "dma_req_data[76]", "dma_req_data[77]", "dma_req_data[78]", "dma_req_data[79]",
+  "dma_req_data[83]", "dma_req_data[84]", "dma_req_data[85]", "dma_req_data[86]", "dma_req_data[87]", "dma_req_data[88]", "dma_req_data[89]", "dma_req_data[90]", "dma_req_data[91]", "dma_req_data[92]", "dma_req_data[93]", "dma_req_data[94]", "dma_req_data[95]"]
+reason = "fixed fields of the read request: address bits 11:0 and 63:60 are zero, the length is always 4096 and bits 95:83 are zero (Interface of creeper-tpc, section Read request)"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are word-aligned, and bits 1 and 0 of the APB byte address are ignored (Interface of creeper-tpc, section Ports of creeper_tpc)"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "the APB access phase is taken as the cycle after a registered select, which the APB protocol fixes, so the enable carries nothing the port reads"
+
+[[allow]]
+what = "unread_input"
+names = ["desc_data[5]", "desc_data[6]", "desc_data[7]", "desc_data[12]", "desc_data[13]", "desc_data[14]", "desc_data[15]"]
+reason = "reserved fields of the descriptor post, ignored (Interface of creeper-tpc, section Descriptor post)"
