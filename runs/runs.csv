@@ -19,6 +19,7 @@ run,level,what changed,stage reached,setup wns ps,setup tns ps,hold wns ps,overf
 18,tpc_lane,hold margin 12 ps,sign-off (gatesim failed in the top's RTL),+221.3 (sign-off SS),0,+4.6 (sign-off FF),0 (global route),0,2661,tpc_lane_signoff_2.rst
 19,tpc_lane,rebuild from synthesis after tidying the clock hook (same netlist and layout as run 18); sign-off figures recorded,sign-off (gatesim failed in the top's RTL),+221.3 (sign-off SS),0,+4.6 (sign-off FF),0 (global route),0,2661,tpc_lane_signoff_2.rst
 20,tpc_lane,top assertions armed by reset (lane layout of run 19); SIGNOFF PASS,sign-off (SIGNOFF PASS),+221.3 (sign-off SS),0,+4.6 (sign-off FF),0 (global route),0,2661,tpc_lane_signoff_3.rst
+21,tpc_lane,lane assertions armed by reset; rebuilt from synthesis (15486 cells against 15776),sign-off (clocks failed: clock-pin slew 66.8 ps at TT on 10 pins),+210.4 (sign-off SS),0,+10.4 (sign-off FF),0 (global route),0,2632,tpc_lane_signoff_4.rst
 1,creeper_tpc,first placement; lane views from the lane's floorplan; no seed,detailed placement,-478.3,-11517.2,-,-,not run,-,creeper_tpc_place_register_block.rst
 2,creeper_tpc,region fence for the APB register block,global placement failed (GPL-0305),-,-,-,-,not run,-,creeper_tpc_place_register_block.rst
 3,creeper_tpc,RTL update with replicated dispatch slices; no seed,detailed placement,-478.4,-16295.5,-,-,not run,-,creeper_tpc_place_register_block.rst
