@@ -47,7 +47,8 @@ TOP_CTS_INPUTS = $(TOP_STAMPS)/place.hash $(addprefix $(TOP_FLOW)/,cts_lanes.tcl
   leaf_split.tcl lane_clock.tcl leaf_balance.tcl lane_balance.tcl)
 TOP_GRT_INPUTS = $(TOP_STAMPS)/cts.hash $(TOP_FLOW)/fastroute.tcl
 TOP_ROUTE_INPUTS = $(TOP_STAMPS)/grt.hash $(TOP_FLOW)/route.tcl
-TOP_FINAL_INPUTS = $(TOP_STAMPS)/route.hash $(addprefix $(TOP_FLOW)/,rename.tcl final_report.tcl clock.tcl)
+TOP_ECO_INPUTS = $(TOP_STAMPS)/route.hash $(addprefix $(TOP_FLOW)/,eco.tcl extract.tcl rename.tcl fastroute.tcl)
+TOP_FINAL_INPUTS = $(TOP_STAMPS)/eco.hash $(addprefix $(TOP_FLOW)/,rename.tcl final_report.tcl clock.tcl)
 
 # LANE VIEWS FROM THE PLACED LANE
 # Each corner is written in a session of its own, because with both loaded the fast view takes the slow
@@ -119,12 +120,25 @@ $(TOP_STAMPS)/route.hash: $(TOP_RESULTS)/5_1_grt.odb always
 $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route.hash
 	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_THREADS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
+# HOLD ECO
+# The final stage's first step copies the routed database to 6_1_fill.odb (the platform has no metal fill). Its hook
+# repairs hold on the extracted top, routes the touched nets again and writes 6_1_fill.odb over the copy.
+# KEEP_VARS keeps the route stage's variables, such as FILL_CELLS, that the final stage would erase. The margin is
+# in ps: sign-off adds a typical corner, which the flow does not time, and flat timing reads the lanes' own paths a
+# few ps worse than the lane alone.
+TOP_ECO_SETTINGS := NUM_CORES=$(TOP_ROUTE_THREADS) KEEP_VARS=1 POST_DENSITY_FILL_TCL=$(TOP_FLOW)/eco.tcl ECO_HOLD_MARGIN=5
+$(TOP_STAMPS)/eco.hash: $(TOP_RESULTS)/5_route.odb always
+	$(call content_stamp,$(TOP_ECO_INPUTS),$(TOP_ORFS_SETTINGS) $(TOP_ECO_SETTINGS))
+
+$(TOP_RESULTS)/6_1_fill.odb: $(TOP_STAMPS)/eco.hash
+	$(TOP_ORFS) $(TOP_ECO_SETTINGS) do-6_1_fill
+
 # FINAL REPORT
-$(TOP_STAMPS)/final.hash: $(TOP_RESULTS)/5_route.odb always
+$(TOP_STAMPS)/final.hash: $(TOP_RESULTS)/6_1_fill.odb always
 	$(call content_stamp,$(TOP_FINAL_INPUTS),$(TOP_ORFS_SETTINGS))
 
 $(TOP_RESULTS)/6_final.odb: $(TOP_STAMPS)/final.hash
-	$(TOP_ORFS) PRE_FINAL_REPORT_TCL=$(TOP_FLOW)/rename.tcl do-finish
+	$(TOP_ORFS) PRE_FINAL_REPORT_TCL=$(TOP_FLOW)/rename.tcl do-6_1_fill.sdc do-6_final.sdc do-6_report elapsed
 
 # GDS
 # The stamp also holds the lane's GDS, so the top is streamed again once the lane's exists or changes.
@@ -150,7 +164,7 @@ $(TOP_WORK)/creeper_tpc_place.png: $(TOP_RESULTS)/3_place.odb
 $(TOP_WORK)/creeper_tpc_routed.png: $(TOP_RESULTS)/6_final.odb
 
 # TARGETS
-.PHONY: top-lane-views top-synth top-floorplan top-place top-cts top-grt top-route top-final top-gds top-bumps \
+.PHONY: top-lane-views top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final top-gds top-bumps \
   top-picture top-early top-signoff top
 top-lane-views: $(TOP_LANE_FILES)
 top-synth: $(TOP_RESULTS)/1_synth.odb
@@ -159,6 +173,7 @@ top-place: $(TOP_RESULTS)/3_place.odb
 top-cts: $(TOP_RESULTS)/4_cts.odb
 top-grt: $(TOP_RESULTS)/5_1_grt.odb
 top-route: $(TOP_RESULTS)/5_route.odb
+top-eco: $(TOP_RESULTS)/6_1_fill.odb
 top-final: $(TOP_RESULTS)/6_final.odb
 top-gds: $(TOP_RESULTS)/6_final.gds
 top-bumps: $(CREEPER_ROOT)/signoff/creeper_tpc_bumps.toml

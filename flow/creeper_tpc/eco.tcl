@@ -104,9 +104,10 @@ dict for {name net} $touched {
 }
 
 # DETAILED ROUTE
-# The layers and the pass limit of the route stage (route.tcl).
+# The layers of the route stage (route.tcl). In run t5 the router's first pass left 248 markers, 231 of them M1 and
+# M2 spacing, and it ran nine passes (0 to 8) in about 40 minutes, to 4 markers.
 set_routing_layers -signal M2-M7 -clock $::env(MIN_CLK_ROUTING_LAYER)-M7
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 8 -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 7 -verbose 1
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
