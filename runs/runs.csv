@@ -29,3 +29,7 @@ run,level,what changed,stage reached,setup wns ps,setup tns ps,hold wns ps,overf
 7,creeper_tpc,flow constraints without case analysis,detailed placement,+49.0,0,-0.3 (ideal clocks),-,not run,3110,creeper_tpc_place.rst
 12,creeper_tpc,first routed top; tree balanced with the platform clock-wire figures,final report (SPEF read with 410 clock nets unannotated),+20.2 (flow SS),0,-42.1 (flow FF),0,3,-,creeper_tpc_route.rst
 t1,creeper_tpc,make top from synthesis with clock wires fitted to extraction; clock buffers renamed in the final stage,GDS; signoff slack and clocks only,-5.0 (sign-off SS),-5.0,-19.9 (sign-off shift SS),0,0,4437.6,creeper_tpc_route.rst
+t2,creeper_tpc,scan ports with their shift budget in the flow constraints; long clock leaves split; setup repaired with a 25 ps margin,detailed route (stopped),-,-,-,0,not run,-,creeper_tpc_signoff_1.rst
+t3,creeper_tpc,V6 cuts of the grid's M2 to M7 stacks at a 78 nm pitch,detailed route (stopped: a split leaf kept a buffer 85 um away),-,-,-,0,not run,-,creeper_tpc_signoff_1.rst
+t4,creeper_tpc,split leaf buffers moved among their registers; first whole sign-off run,sign-off (failed: gatesim structure crossings routing ir; open: slack clocks),+1.4 (sign-off SS),0,-22.7 (sign-off FF),0,4 (router),4430.5,creeper_tpc_signoff_1.rst
+t5,creeper_tpc,crossings and structure lists; bump points on their straps; lane run 21; hold ECO after routing,sign-off (open: clocks routing lvs ir electrical levels),+41.4 (sign-off SS),0,+4.7 (sign-off FF),0,4 (router),4325.8,creeper_tpc_signoff_1.rst
