@@ -140,8 +140,8 @@ What failed or was not run
 --------------------------
 
 - Port skew: the trunks run on M5, slower than the fitted clock-wire figures, and the north end falls furthest behind (above). Not tried: balancing the tree against the global route's parasitics or per-layer figures, or holding the trunks to M7.
-- Clock-pin slew at TT: 5 merger flops in the east strip at 87.2 ps. The leaf was not read.
+- Clock-pin slew at TT: 5 merger flops in the east strip at 87.2 ps. The worst, u_merger.tx_data[470], hangs on net4792, which a repair buffer (wire4794, BUFx16f) drives over 152.4 um, 150.5 um of it on M3 (``report_wire_length -detailed_route`` on 6_final.odb). The leaf split did not reach this net, and the repair buffer sits inside the clock leaf.
 - IR drop: not read beyond the two worst points. The VSS point is a clock leaf buffer at the die's west edge, 45 um from the south end.
 - Router markers: 4 on M3 beside the grid's stacks, as in t4 (19, then 4 after eight passes). The ECO's router did not clear them. The cause was not found.
-- Data slew on 3 pins: not read.
+- Data slew on 3 pins: two of them are the loads of one net, _03450_, from the QN of an SDFHx1 (u_inflight_queue.entry_gen[15].page_q[41]) to a scan hop and a gate, routed over 118.3 um (69.7 um on M6). Not tried: a slew repair (repair_design) in the ECO stage.
 - The placed database of t5 was overwritten after sign-off by a picture target called with another thread count, which changed the settings in the stage stamps and started a rebuild from synthesis. It was stopped in global routing. The routed, ECO and final databases of t5 were not touched, and every figure above was read from them before. The placed picture (creeper_tpc_place.png) stays that of run 12. The top's stamps in that build folder now call for a rebuild from synthesis.
