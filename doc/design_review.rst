@@ -6,11 +6,9 @@ The plan was reviewed against the requirements before any design work, by review
 The status is that at commit ed3fad5, the release 1.0 commit. Its RTL, bench and model are those of the RTL freeze (3844eb2), unchanged since. The statuses rest on the closing run, one ``make signoff`` on a clean checkout of commit 2c66538 with an empty build folder, and the release runs after it:
 
 - Top run t8, a whole ``signoff run signoff/creeper_tpc.toml`` with SIGNOFF PASS (30 passed), and ``--release`` with SIGNOFF PASS (31 passed). All bench runs pass on the RTL and on the synthesized and final netlists, with 64 elements a cycle in, 512 FP8 bits a cycle out and a largest gap-free latency of 19 cycles. Lines and branches are at 100%, and 28 of 30 mutants and 19 of 20 in control logic are caught.
-- Lane run 25 (identical to run 24), a whole ``signoff run signoff/tpc_lane.toml`` with SIGNOFF PASS (29 passed), and ``--release`` with SIGNOFF PASS (30 passed).
+- Lane run 25 (the same databases as run 24), a whole ``signoff run signoff/tpc_lane.toml`` with SIGNOFF PASS (29 passed), and ``--release`` with SIGNOFF PASS (30 passed).
 - The project's rows of the closing run, all passing (runs/creeper_tpc_signoff_3.rst).
 - ``python3 model/check_model.py`` at 8508b9f: 54 passed, 0 failed; it was not run again at ed3fad5 outside CI.
-
-The rows below that give figures of run t7 or run 24 were not rewritten; t8's figures lie within a few ps of t7's (runs/creeper_tpc_signoff_3.rst), and run 25's equal run 24's.
 
 Two cases still have no test that covers them, and one check covers only part of its case:
 
@@ -83,14 +81,14 @@ Findings on the plan
      - Sign-off adds macro_mw to the SRAM's Liberty power (about 2.8 mW), so a locked 6 mW counted about 8.8 mW for each SRAM. At 3.8 W/mm2 the kit's figures scale to about 3% top drop at a 50 um bump pitch, over the top's 2.0% share.
      - high
      - macro_mw is left out of the locked limits. The project sets it so that each SRAM counts 6 mW in all, and writes the reason beside it. The bump pitch is planned at 35 to 40 um for each rail.
-     - Sign-off ir at both levels, with the bump array as power sources (lane run 24 and top run t7 in runs/).
-     - Pass at both levels. Lane 0.63% against its 1.0% in run 24. Top 1.83% on VDD and 1.81% on VSS against its 2.0% in run t7, on the revised grid and at the planned 40.32 um bump pitch.
+     - Sign-off ir at both levels, with the bump array as power sources (lane run 25 and top run t8 in runs/).
+     - Pass at both levels. Lane 0.63% against its 1.0% in run 25. Top 1.83% on VDD and 1.81% on VSS against its 2.0% in run t8, on the revised grid and at the planned 40.32 um bump pitch.
    * - R10
      - The locked cell ceilings (40,000 and 48,000) are twice the estimates, and sign-off allows 1.5 times the ceiling.
      - low
      - No change. The ceiling allows for synthesis settings that move the count by half. The fixed outline is held by the utilization check and by placement, and the planned size is corrected after trial synthesis.
      - Sign-off size at both levels. Floorplan check of utilization after global placement (flow/check/floorplan.tcl, CI step lane_global_place). Planned size in the creeper-tpc specification (section Planned size).
-     - Size passes in lane run 24 (14,692 cells of at most 72,000, buffers and ties aside) and top run t7 (16,199 of at most 60,000). The lane's floorplan check after global placement passed on run 24's placement. The top has no such check.
+     - Size passes in lane run 25 (14,692 cells of at most 72,000, buffers and ties aside) and top run t8 (16,199 of at most 60,000). The lane's floorplan check after global placement passed on the placement of run 24, which run 25 shares. The top has no such check.
 
 Later cases
 -----------
@@ -121,8 +119,8 @@ Later cases
      - The top's IR-drop check had no stated current for the lanes. It would count only the top's own cells, a small part of the power, and pass with the lanes' current left out.
      - high
      - Each lane counts at the top with its full power from the lane's own analysis, SRAMs at 6 mW.
-     - Sign-off ir at the top, with each lane's power from the lane's own run (top run t7).
-     - Pass in top run t7, with each lane at the 32.37 mW of run 24
+     - Sign-off ir at the top, with each lane's power from the lane's own run (top run t8).
+     - Pass in top run t8, with each lane at the 32.37 mW of run 25
    * - L4
      - With a six-bit credit counter, the 64th credit that the transport returns wraps the count to 0. Every wire slot is then reserved and no put fires.
      - high

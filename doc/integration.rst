@@ -3,7 +3,7 @@ Integration of creeper-tpc
 
 creeper-tpc is delivered as a hard macro. It sits between the PCIe DMA engine on its west edge and the transport on its east edge. Descriptor posts and completion events arrive on the north edge and software reaches the registers over APB on the south edge. The ports and formats are given in the interface note (Interface of creeper-tpc). This note gives what the chip team needs to place, power, clock and time the block, and what its neighbours must do so that it works.
 
-The design is signed off: the closing run (one ``make signoff`` on a clean checkout of commit 2c66538) gave SIGNOFF PASS for lane run 25 and top run t8, every project check passed, flat timing included (hold +11.5 ps), and the release runs (``signoff run --release``) passed at both levels. Lane run 25 is identical to run 24. Top run t8 equals t7 up to routing and differs in its ECO (the lane scan-input buffers and a slew repair on its own routes). Figures below that name run 24 hold for run 25. Figures that name t7 were not refreshed to t8 in this note; where t8 was measured (setup +36.8 ps at SS, hold +11.5 ps at FF, port skew 40.2 ps at SS, 27.7 at TT and 25.2 at FF, drop 1.83% VDD and 1.81% VSS, 274.0 mW) it lies within 2.2 ps, 0.5 ps or 0.1 mW of them (runs/creeper_tpc_signoff_3.rst).
+The design is signed off. The closing run (one ``make signoff`` on a clean checkout of commit 2c66538) gave SIGNOFF PASS for lane run 25 and top run t8, every project check passed, flat timing included (hold +11.5 ps), and the release runs (``signoff run --release``) passed at both levels. The figures below are those of the closing run (runs/creeper_tpc_signoff_3.rst). Lane run 25 rebuilt run 24 with the same databases. Top run t8 has the same databases as t7 up to routing and differs from its ECO on (the lane scan-input buffers and a slew repair on its own routes), so the outline, pins, lane positions and chains of t7 are also t8's. The clock insertion delays of the routed top, the hold buffers by port and the hand-off check were measured on t7 only, and they name it.
 
 Outline and placement
 ---------------------
@@ -13,11 +13,11 @@ The block is a rectangle with its long edges west and east. Eight copies of the 
 ==================================  ============================  ==========================
 Item                                Value                         Source
 ==================================  ============================  ==========================
-creeper_tpc outline                 192.51 x 481.14 um            locked limits, run t7
-tpc_lane outline                    166.32 x 50.76 um             locked limits, run 24
+creeper_tpc outline                 192.51 x 481.14 um            locked limits, run t8
+tpc_lane outline                    166.32 x 50.76 um             locked limits, run 25
 Core inside the outline             1.08 um margin on every side  floorplan
-Lane column                         x = 13.08 to 179.40 um        run t7
-Lane i, south edge                  y = 6.48 + 56.976 i um        run t7
+Lane column                         x = 13.08 to 179.40 um        run t8
+Lane i, south edge                  y = 6.48 + 56.976 i um        run t8
 West and east strips                12 um beside the lane column  floorplan
 North and south regions             24 um and 5.4 um              floorplan
 ==================================  ============================  ==========================
@@ -40,7 +40,7 @@ North    M5      140   Descriptor posts and events
 South    M5      83    APB, apb_clk and apb_rst_n
 =======  ======  ====  =========================================================
 
-Pin counts are those of run t7's DEF.
+Pin counts are those of run t8.
 
 .. list-table::
    :header-rows: 1
@@ -51,7 +51,7 @@ Pin counts are those of run t7's DEF.
      - scan_in[39], scan_out[39]
    * - Beside lane i (i = 0 to 7)
      - dma_rd_data[128i] to [128i+63], scan_in[4i] to [4i+3], scan_out[4i] to [4i+3], dma_rd_data[128i+64] to [128i+127]
-   * - Channel between lanes 3 and 4 (y 228.7 to 233.9 um in run t7)
+   * - Channel between lanes 3 and 4 (y 228.7 to 233.9 um in run t8)
      - dma_rd_valid, dma_rd_ready, core_clk, core_rst_n, test_mode, scan_en
    * - Channel between lanes 4 and 5
      - scan_in[32] to [38], scan_out[32] to [38]
@@ -95,8 +95,8 @@ The chip's bump plan must keep at least this density over the block, one bump of
 ==============  ======  ============================  ===================
 Level           Share   Drop                          Run
 ==============  ======  ============================  ===================
-creeper_tpc     2.0%    1.83% VDD, 1.81% VSS          t7, signoff ir
-tpc_lane        1.0%    0.63% on the worse rail       24, signoff ir
+creeper_tpc     2.0%    1.83% VDD, 1.81% VSS          t8, signoff ir
+tpc_lane        1.0%    0.63% on the worse rail       25, signoff ir
 ==============  ======  ============================  ===================
 
 Together the two levels take at most 2.46% of the supply against the 3% limit. At the top the worst VDD point is an output buffer at the east edge and the worst VSS point is at lane 4.
@@ -106,10 +106,10 @@ Power and current at 1 GHz on the workload (test=workload, typical corner), with
 ====================================  ========  ==============  ===========
 Part                                  Power     Current a rail  Run
 ====================================  ========  ==============  ===========
-One lane, four SRAMs included         32.37 mW  46.2 mA         24
-Eight lanes                           259.0 mW  370 mA          24
-Top cells outside the lanes           15.0 mW   21.4 mA         t7
-Block                                 274.0 mW  391 mA          t7
+One lane, four SRAMs included         32.37 mW  46.2 mA         25
+Eight lanes                           259.0 mW  370 mA          25
+Top cells outside the lanes           15.0 mW   21.4 mA         t8
+Block                                 274.0 mW  391 mA          t8
 ====================================  ========  ==============  ===========
 
 The currents are the power divided by 0.7 V. The 32 SRAMs take 192 mW of the block's power. Their Liberty gives about 2.8 mW each, and sign-off adds the rest so that each counts 6 mW, as the requirements take it. These are estimates until the SRAM has a model with its own power.
@@ -135,13 +135,13 @@ apb_clk, registers                   TT      137    102.3 to 106.3    104.4
 apb_clk, registers                   FF      137    83.9 to 87.9      86.0
 ===================================  ======  =====  ================  =======
 
-All figures are in ps. A lane's own tree adds its insertion behind its clock pin (lane run 24: 231.0 to 300.6 ps at SS), so the lanes' registers are balanced with the top's. Sign-off's own extraction gives slightly different figures (run t7: 461.5 to 551.3 ps at SS over the same 5,507 registers, mean 502.2 ps at SS and 314.3 ps at FF).
+All figures are in ps. A lane's own tree adds its insertion behind its clock pin (lane run 25: 231.0 to 300.6 ps at SS), so the lanes' registers are balanced with the top's. Sign-off's own extraction gives slightly different figures. Run t8 reads 461.3 to 551.6 ps at SS over the same 5,507 registers, and run t7 read a mean of 502.2 ps at SS and 314.3 ps at FF.
 
 Every port budget counts from the mean clock arrival at the top's own registers, with the lanes' internal registers left out. Sign-off sees each lane as a macro and takes that mean, and flat timing takes the same one (flow/flat/flat_timing.tcl, section PORT BUDGET REFERENCE). The chip's clock tree must therefore deliver core_clk to the neighbours' port registers at the block's mean insertion, 512.8 ps after the block's clock pin at SS in run t7 (502.2 ps with sign-off's extraction), and apb_clk likewise at 139.8 ps. Any difference is taken from the budgets in the specification (section Port budgets). The block assumes an uncertainty of 30 ps for setup and 8 ps for hold on both clocks.
 
-The block's own port registers lie within 40.7 ps of the mean arrival with sign-off's extraction at SS in run t7, against a limit of 50 ps, and within 27.6 ps at TT and 25.0 ps at FF. The worst of them is u_merger tx_data[40], which is early.
+The block's own port registers lie within 40.2 ps of the mean arrival with sign-off's extraction at SS in run t8, against a limit of 50 ps, and within 27.7 ps at TT and 25.2 ps at FF. The worst of them is u_merger tx_data[40], which is early.
 
-No input budget has a minimum delay, so run t7 carries about 5.7 hold buffers between each west data input and its register (5,893 on the 1,025 dma_rd inputs), and a minimum delay guaranteed by a neighbour, such as its clock-to-output, would remove most of them.
+No input budget has a minimum delay, so run t8 carries 10,036 hold buffers, as t7 did, and most of them lie between the inputs and their registers. On t7's final database the 1,025 dma_rd inputs had 5,893 of them, about 5.7 for each west data input. A minimum delay guaranteed by a neighbour, such as its clock-to-output, would remove most of them.
 
 Reset
 -----
@@ -190,12 +190,12 @@ Full scan covers every flop except the first stage of each synchronizer. In shif
 ==========  ==========  ===========  ================================  =====
 Chains      Clock       Ports        Flops                             Run
 ==========  ==========  ===========  ================================  =====
-0 to 31     core_clk    lane i on    3,544 in each lane's four chains  24
+0 to 31     core_clk    lane i on    3,544 in each lane's four chains  25
                         bits 4i+3
                         to 4i
-32 to 38    core_clk    bits 32      786 or 787 each                   t7
+32 to 38    core_clk    bits 32      786 or 787 each                   t8
                         to 38
-39          apb_clk     bit 39       133                               t7
+39          apb_clk     bit 39       133                               t8
 ==========  ==========  ===========  ================================  =====
 
 The scan ports have a budget of 4 ns in shift, so the tester may drive and sample them at 100 MHz. scan_en is timed only at shift speed (see Limits of the timing model). The chains' exact order is in scan_chains.txt in each level's results folder, and the scan shift simulation (tests/scan) runs every chain on the final netlists.
@@ -237,7 +237,7 @@ flow/audit/audit_netlist.tcl holds a netlist to the restricted cell list: no rem
     tclsh flow/audit/audit_netlist.tcl -platform build/platform/asap7 -top creeper_tpc -block tpc_lane creeper_tpc.v
     tclsh flow/audit/audit_netlist.tcl -platform build/platform/asap7 -top tpc_lane tpc_lane.v
 
--block names a macro that is not a cell (the lane, inside the top), and -slvt_limit changes the share. Each netlist gets one PASS or FAIL line with its instance count, SLVT share and count of removed masters, followed by each problem, and the exit status is non-zero on any FAIL. Run t7 read an SLVT share of 2.5% at the top and lane run 24 11.5%, with no removed master at either level.
+-block names a macro that is not a cell (the lane, inside the top), and -slvt_limit changes the share. Each netlist gets one PASS or FAIL line with its instance count, SLVT share and count of removed masters, followed by each problem, and the exit status is non-zero on any FAIL. Run t8 read an SLVT share of 2.5% at the top and lane run 25 11.5%, with no removed master at either level.
 
 ECO on the released database
 ----------------------------
@@ -254,4 +254,4 @@ flow/creeper_tpc/eco.tcl, with flow/creeper_tpc/eco_repair.tcl and the procedure
 - strips the wires of every signal and clock net and routes them all again from their guides on the route stage's layers, because with only the touched nets stripped the router found no access point on a pin of an untouched net beside the new cells,
 - extracts the new routes, repairs slew and capacitance on them, and if that changed a cell strips and routes every net once more. Every route of the ECO is new, and on a scratch copy of run t7 one net's new route (a BUFx10 to 92 loads, 2.7 kOhm of low metal to its far loads) read 321.3 ps at FF against 320. Routing only the nets of the new buffers stopped there with DRT-1231 on the scan-enable pin of an untouched flop, also with the access points computed again by pin_access.
 
-In run t7 the stage (then without the scan-input buffers and the second repair) inserted 1,473 hold buffers, and sign-off read hold +10.8 ps at FF. Every ECO netlist must pass the cell-list audit above.
+In run t8 the stage repaired 4 slew misses before the route (1 cell resized and 3 buffers), inserted 1,473 hold buffers and the 64 scan-input buffers, and routed every net again. The repair on the new routes added one buffer, and the second full route ended clean. Sign-off read hold +11.5 ps at FF, and flat timing read +41.9 ps on the scan_in paths across the lane boundary in shift at SS. Every ECO netlist must pass the cell-list audit above.

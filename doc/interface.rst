@@ -319,6 +319,11 @@ Every register is held in the core domain and reached through the crossing, so a
      - RO
      - 0
      - Puts fired since core reset, wraps at 2^32
+   * - 0x01C
+     - COMPLETED
+     - RO
+     - 0
+     - Puts completed since core reset, wraps at 2^32 (release 1.1)
    * - 0x100 + 0x10 d
      - DESC_COUNT(d)
      - RW
@@ -336,6 +341,12 @@ Every register is held in the core domain and reached through the crossing, so a
      - Bit 0 armed, bits 7:4 slot, bit 8 restart
 
 Every register, ID included, is cleared or loaded with its reset value by a core reset.
+
+Release 1.0 has no register at 0x01C, so an access there ends with apb_pslverr high. Release 1.1 adds COMPLETED, and its other registers are those of release 1.0.
+
+A put is completed once its last beat has left the east port and the last residual write of that put has been made in every lane. COMPLETED counts the put at the fifth core edge after the edge at which tx_eop rises for its last beat. The last residual write is made at the second edge after that one, so the count never runs ahead of the write.
+
+Software that must know the block is empty, before a core reset, a save of a slot's residuals or a clock stop, clears CTRL.ENABLE and then reads COMPLETED and FIRED in that order until they are equal. Once the write of CTRL has completed no put fires, and with COMPLETED equal to FIRED no put is in the block: no tx_valid follows and no lane writes a residual. Read in that order, FIRED minus COMPLETED (modulo 2^32) is at least the number of puts in flight at either read and never wraps. Read the other way round, a put that fires and completes between the two reads can make COMPLETED exceed FIRED.
 
 Requests that meet
 ------------------
@@ -363,6 +374,14 @@ Requests that meet
      - Order free. The first put on the slot whose first beat is dispatched after the clear takes effect starts from zero residuals. Header bit 40 tells which put that was.
    * - Two puts on one slot in flight
      - The second reads the residuals that the first wrote. The zero-residual decision is made at each put's first beat.
+   * - A read of COMPLETED at the core edge at which the count changes
+     - The read returns the value before the change, and the next read sees it. A read takes its word at one core edge, the second after the crossing starts the access in the core domain (the specification, section ECO 1, gives that edge), and a count that changes at the same edge is not yet in the word.
+   * - A read of COMPLETED and FIRED with puts in flight
+     - Each read returns the count at its own edge. Read COMPLETED first: FIRED minus COMPLETED is then at least the number of puts in flight at either read.
+   * - A write to COMPLETED
+     - Ignored without error, as for every read-only register. Release 1.0 ends it with apb_pslverr.
+   * - A core reset while a put is in the block
+     - COMPLETED is cleared with FIRED, and a count still on its way for a put whose tx_eop came just before the reset is dropped with it. A put cut off by the reset never sends tx_eop and is never counted.
    * - An APB access while the core domain is in reset
      - It ends with apb_pslverr high, reads zero and writes nothing.
    * - An APB access when the core reset starts or ends

@@ -11,7 +11,7 @@ Data flow
 - The west port register captures every read beat. The dispatcher matches beats to puts by order, cuts each beat into eight slices of 128 bits and gives lane i bits 128i+127 to 128i, with the put's slot and flags.
 - The lane partition (tpc_lane) is placed eight times. Each lane takes eight elements a cycle, adds the stored residual to each, finds the block scale over a group of four rows, quantizes the sums and writes the new residuals back.
 - The merger packs the eight lanes' codes into tx_data, puts the header and scale bytes on tx_side, and drives the east port register.
-- The north region holds the descriptor table, the put scheduler, the in-flight queue, the request port and the credit counter. The south region holds the APB registers and their crossing.
+- The north region holds the descriptor table, the put scheduler, the in-flight queue, the request port and the credit counter. The APB register block is placed at the middle of the north end, beside the descriptors whose fields it reads, and the core half of the crossing at the north-west corner. The south region holds the APB half of the crossing.
 
 The top drives all eight lanes with the same control at the same edge, so the lanes run in lockstep and the merger needs no alignment buffer. Every value that belongs to a row (element, sum, scale, slot address and flags) travels down the lane pipeline with its row. Nothing is held once per group and read later, because the next group's rows arrive four cycles behind.
 
@@ -201,9 +201,9 @@ creeper_tpc, lanes apart        20,000      17,224           16,199
 Eight lanes and the top         212,000     141,112          133,735
 ==============================  ==========  ===============  =================================
 
-- The lane's figures come from lane run 21 and the top's from top run t5, both on the RTL frozen at commit 3844eb2. Lane run 24 and top run t7 synthesised to the same counts.
+- The figures are those of lane run 25 and top run t8, the closing run, on the RTL frozen at commit 3844eb2. Lane run 21 and top run t5 gave the same counts first.
 - 133,735 is sign-off's all_levels_cells of run t5, which adds the lane's 14,692 eight times to the top's 16,199. It is a count after synthesis.
-- As placed, with the clock trees, repair and hold buffers, the final databases hold 18,156 cells in each lane and 32,545 at the top in lane run 24 and top run t7 (fill, decap, tap cells and macros aside), about 178,000 in all, against the estimate of 212,000 (17,383 and 29,162 in runs 21 and t5).
+- As placed, with the clock trees, repair and hold buffers, the final databases hold 18,156 cells in each lane and 32,611 at the top in lane run 25 and top run t8 (fill, decap, tap cells and macros aside), about 178,000 in all, against the estimate of 212,000 (17,383 and 29,162 in runs 21 and t5).
 
 The planned size is therefore 15,486 cells for each lane and 17,224 for the top, 141,112 over the block after synthesis. No cell was added to reach a size and no function was cut. The counts are what the RTL that meets the function above maps to, and the gap to the estimates is left as it is. The locked ceilings of 48,000 cells for the lane and 40,000 for the top stay unchanged, and sign-off's size check passes at both levels.
 
@@ -247,7 +247,7 @@ Aspect ratio                                        541.62 / 216.24             
 
 - The channels between lanes are 6.21 um after rounding (at most 12 um is allowed). They hold only plain rows for repeaters and clock tree buffers.
 - A strip is 12 um wide. The west port registers for lane i's 128 bits and the register stages that drive lane i sit in the strip beside lane i.
-- The north region (24 um) holds the descriptor table, counters, scheduler, in-flight queue, request port and credit logic. The south region (5.4 um) holds the APB interface and its side of the crossing.
+- The north region (24 um) holds the descriptor table, counters, scheduler, in-flight queue, request port and credit logic. The APB register block (tpc_registers) is placed there too, at the middle, with the core half of the crossing at its west end. The south region (5.4 um) holds the APB interface and the APB half of the crossing.
 - Partitions route on M1 to M6 and the top on M1 to M7. M8 and M9 carry power.
 
 Frozen outline
@@ -331,12 +331,12 @@ The grid was revised with M7 straps of both rails beside the lanes' pin centres 
 Routed analyses
 ---------------
 
-``make analyses`` reads the routed lane and top (result folders as make variables, ANALYSIS_LANE_RESULTS, ANALYSIS_TOP_RESULTS and ANALYSIS_LANE_VIEWS) with the flow's own extraction and writes its tables to build/analysis. The figures below are from lane run 24 and top run t7. Sign-off extracts with its own via resistances, so its slacks can differ from these by a few ps.
+``make analyses`` reads the routed lane and top (result folders as make variables, ANALYSIS_LANE_RESULTS, ANALYSIS_TOP_RESULTS and ANALYSIS_LANE_VIEWS) with the flow's own extraction and writes its tables to build/analysis. The lane's figures below are from run 25, which has the same databases as run 24. The top's are from run t7, whose final database t8's ECO replaced. Sign-off extracts with its own via resistances, so its slacks can differ from these by a few ps.
 
 Residual loop by stage
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Every stage of the loop is one cycle, from the edge at which the SRAMs capture the read address to the edge at which they capture the write, so the loop is exactly the 13 edges of the table and L does not depend on timing. Worst setup slack at SS with 5% OCV, lane run 24 (``make analyses``, residual_loop.tsv):
+Every stage of the loop is one cycle, from the edge at which the SRAMs capture the read address to the edge at which they capture the write, so the loop is exactly the 13 edges of the table and L does not depend on timing. Worst setup slack at SS with 5% OCV, lane run 25 (``make analyses``, residual_loop.tsv):
 
 ====  ================================  ========  ====================================================================
 Edge  Stage                             Slack ps  Worst path
@@ -377,10 +377,10 @@ Slacks are in ps, with the port budgets of this specification. The span is the l
 Area and power by unit
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Synthesis keeps a name only on flops and macros, so every other cell is counted with the unit that most of its loads belong to (through hold and port buffers), and a cell that only drives output ports with its driver. The lane's own registers are grouped by the sections of its RTL. Lane run 24 and top run t7, ``make analyses`` (units_lane.tsv and units_top.tsv). The power here is vectorless, at the typical corner with every input toggling at an activity of 0.1 and the test controls held at 0, and is an estimate. The workload's power comes from sign-off (lane run 24: 32.37 mW, of which 24.0 mW in the four SRAMs at 6 mW each; top run t7: 274.0 mW with the lanes, 15.0 mW in the top's own cells).
+Synthesis keeps a name only on flops and macros, so every other cell is counted with the unit that most of its loads belong to (through hold and port buffers), and a cell that only drives output ports with its driver. The lane's own registers are grouped by the sections of its RTL. Lane run 25 and top run t7, ``make analyses`` (units_lane.tsv and units_top.tsv). The power here is vectorless, at the typical corner with every input toggling at an activity of 0.1 and the test controls held at 0, and is an estimate. The workload's power comes from sign-off. Lane run 25 reads 32.37 mW, of which 24.0 mW is in the four SRAMs at 6 mW each, and top run t8 reads 274.0 mW with the lanes, 15.0 mW of it in the top's own cells.
 
 ================================  ======  ==========  =========
-tpc_lane unit (run 24)            Cells   Area, um2   Power, mW
+tpc_lane unit (run 25)            Cells   Area, um2   Power, mW
 ================================  ======  ==========  =========
 u_sram0 to u_sram3 (macros)       4       2,809.0     11.3
 g_adder (BF16 adders)             6,169   790.3       6.4
@@ -411,7 +411,64 @@ Other units                       2,534   363.5       0.6
 Cells outside the lanes           32,500  4,720.6     16.6
 ================================  ======  ==========  =========
 
-Fill, tap and end cells are left out (1,960.7 um2 in the lane, 17,413.7 um2 at the top), and at the top the eight lanes (67,539.2 um2 as macros) count with their own level. The areas agree with the run table (2,685.1 and 4,722.5 um2) to within 2 um2. The SRAMs count here with their Liberty power, about 2.8 mW each, and not with the 6 mW that the grid and the power budget take. The vectorless estimate puts the lane's cells outside the SRAMs at 20.5 mW against 8.4 mW on the workload, so its split by unit shows where the power goes but is not a figure to budget with. The clock tree takes most of the top's own power, 11.1 of 16.6 mW here and 9.3 of 15.0 mW in sign-off's figures for run t7.
+Fill, tap and end cells are left out (1,960.7 um2 in the lane, 17,413.7 um2 at the top), and at the top the eight lanes (67,539.2 um2 as macros) count with their own level. The areas agree with the run table (2,685.1 um2 in run 25 and 4,722.5 um2 in t7) to within 2 um2. The SRAMs count here with their Liberty power, about 2.8 mW each, and not with the 6 mW that the grid and the power budget take. The vectorless estimate puts the lane's cells outside the SRAMs at 20.5 mW against 8.4 mW on the workload, so its split by unit shows where the power goes but is not a figure to budget with. The clock tree takes most of the top's own power, 11.1 of 16.6 mW here and 9.3 of 15.0 mW in sign-off's figures for run t7.
+
+ECO 1: completion count
+-----------------------
+
+Release 1.0 lets software see when a put fires (FIRED) but not when it has left the block. A driver that wants to reset the core domain, save a slot's residuals or stop the clock cannot tell that the last codes have left the east port and the last residuals have been written. Release 1.1 adds COMPLETED (0x01C, interface note, section APB registers), made as an ECO on the signed-off database of release 1.0.
+
+Count edge
+~~~~~~~~~~
+
+Let E be the core edge at which the east port register takes a put's last beat, so that tx_eop is high in the cycle after E. That beat is row 3 of the put's last group, and by the pipeline table (section Pipeline and latency) the east port register takes row r at 17 + r and the SRAMs capture row r's residual at 19 + r. The last residual write is therefore made at E + 2 in every lane, because the lanes run in lockstep and the parity wait and any DMA gap come before the read, never after it. The write is a fixed distance behind tx_eop.
+
+The pulse tx_valid and tx_eop starts beside lane 0, in the east strip, and FIRED lies at the middle of the north end, about 520 um away. It is carried by four register stages (tpc_completion), one core cycle of wire each, and the counter adds it at the next edge.
+
+=============================================  ==========
+Step                                           Edge
+=============================================  ==========
+East port register takes the last beat         E
+Last residual write, every lane                E + 2
+Completion stages 1 to 4                       E + 1 to E + 4
+COMPLETED counts the put                       E + 5
+=============================================  ==========
+
+COMPLETED therefore counts a put three edges after its last write. With four stages the count can never run ahead of the write. Fewer stages would still be safe down to two, and the four were chosen for the wire.
+
+Drain rule
+~~~~~~~~~~
+
+FIRED counts a put two edges after it fires, and COMPLETED counts it at E + 5, at least 35 cycles later (section Throughput and queue depth). The scheduler reads ENABLE directly, so the last put can fire at the edge at which ENABLE falls, and FIRED counts it two edges later. The write that clears ENABLE completes at the APB port only after the crossing's acknowledge has passed a two-stage synchronizer on apb_clk, at least 20 core cycles after ENABLE falls, so FIRED is final by then. Every put that FIRED counts has been counted by COMPLETED only after its last beat and its last residual write, so COMPLETED equal to FIRED leaves no put in the block, and no tx_valid or residual write follows until ENABLE is set again.
+
+Software reads COMPLETED first and FIRED after it. COMPLETED never exceeds FIRED at any edge and both only grow, so the difference FIRED(second read) minus COMPLETED(first read) is at least the number of puts in flight at either read and is never negative, so it never wraps. In the other order a put that fires and completes between the reads can make the difference negative, which wraps to about 2^32.
+
+Read edge
+~~~~~~~~~
+
+A read of COMPLETED takes its word at the same edge as the release 1.0 words. Let A1 be the apb_clk edge at which the APB half raises its request, the edge after the one at which it first samples apb_psel high with the crossing idle. The core half's synchronizer samples the request at K1, the first core edge after A1 (an edge at the same instant does not see it), and then:
+
+=============================================  ==========
+Step                                           Core edge
+=============================================  ==========
+Request synchronized                           K1 + 1
+Command register, command_valid                K1 + 2
+Register block takes the select                K1 + 3
+Read word taken (FIRED and COMPLETED alike)    K1 + 4
+Reply register                                 K1 + 5
+=============================================  ==========
+
+The read returns the count as it stands just before K1 + 4. A put counted at K1 + 4 itself is not in the word and is returned by the next read. The interface note allows either value (order free), and this is the one the design gives.
+
+Reset
+~~~~~
+
+The stages and the counter are reset by unit_rst_n, the register block's own stage of the core reset. The merger clears tx_eop from the first edge at which it sees core_rst_n low and keeps it low until every stage has left reset, so no stage can take a pulse while unit_rst_n is low. A pulse already in the stages when the reset arrives is cleared with the counter. A put cut off by the reset never sends tx_eop and is never counted, and COMPLETED reads zero after the reset, as FIRED does.
+
+Implementation
+~~~~~~~~~~~~~~
+
+The RTL change is a patch in eco/eco1 that make applies to a copy in build/eco1/src. Every register of release 1.0 keeps its function. The counter (completed_q), its select (completed_select_q), its word (completed_word_q) and its read flag (completed_read_q) are new registers in tpc_registers, and the word and flag join the old reply at the inputs of the reply register. A read of 0x01C therefore keeps its release 1.0 error flag up to the reply register, where the read flag clears it. The stages are placed along the east strip and the north end, the counter and its word beside FIRED. The new flops are scan flops on the core_clk tree, each stitched into the core chain of the flop nearest to it, so chains 32 to 38 grow (integration notes, section Scan).
 
 Verification
 ------------
