@@ -302,6 +302,7 @@ test-adder:
 # CONTINUOUS INTEGRATION
 
 -include $(CREEPER_ROOT)/flow/creeper_tpc.mk
+include $(CREEPER_ROOT)/flow/eco1.mk
 include $(CREEPER_ROOT)/flow/flat/flat.mk
 include $(CREEPER_ROOT)/flow/signoff.mk
 include $(CREEPER_ROOT)/flow/handoff.mk
