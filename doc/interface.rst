@@ -346,7 +346,7 @@ Release 1.0 has no register at 0x01C, so an access there ends with apb_pslverr h
 
 A put is completed once its last beat has left the east port and the last residual write of that put has been made in every lane. COMPLETED counts the put at the fifth core edge after the edge at which tx_eop rises for its last beat. The last residual write is made at the second edge after that one, so the count never runs ahead of the write.
 
-Software that must know the block is empty, before a core reset, a save of a slot's residuals or a clock stop, clears CTRL.ENABLE and then reads COMPLETED and FIRED in that order until they are equal. Once the write of CTRL has completed no put fires, and with COMPLETED equal to FIRED no put is in the block: no tx_valid follows and no lane writes a residual. Read in that order, FIRED minus COMPLETED (modulo 2^32) is at least the number of puts in flight at either read and never wraps. Read the other way round, a put that fires and completes between the two reads can make COMPLETED exceed FIRED.
+Software that must know the block is empty, before a core reset, a save of a slot's residuals or a clock stop, clears CTRL.ENABLE and then reads COMPLETED and FIRED in that order until they are equal. Once the write of CTRL has completed no put fires, and with COMPLETED equal to FIRED no put is in the block: no tx_valid follows and no lane writes a residual. A put is in flight from its fire until it is counted, and its request leaves at dma_req_valid at least one edge after the fire. Read in that order, FIRED minus COMPLETED (modulo 2^32) is at least the number of puts in flight at either read and never wraps. Read the other way round, a put that fires and completes between the two reads can make COMPLETED exceed FIRED.
 
 Requests that meet
 ------------------
@@ -375,7 +375,7 @@ Requests that meet
    * - Two puts on one slot in flight
      - The second reads the residuals that the first wrote. The zero-residual decision is made at each put's first beat.
    * - A read of COMPLETED at the core edge at which the count changes
-     - The read returns the value before the change, and the next read sees it. A read takes its word at one core edge, the second after the crossing starts the access in the core domain (the specification, section ECO 1, gives that edge), and a count that changes at the same edge is not yet in the word.
+     - Either value may be returned (order free). The design returns the value before the change, and the next read sees the new one. A read takes its word at one core edge, which the specification gives (section ECO 1, Read edge), and a count that changes at that same edge is not yet in the word.
    * - A read of COMPLETED and FIRED with puts in flight
      - Each read returns the count at its own edge. Read COMPLETED first: FIRED minus COMPLETED is then at least the number of puts in flight at either read.
    * - A write to COMPLETED

@@ -446,7 +446,7 @@ Software reads COMPLETED first and FIRED after it. COMPLETED never exceeds FIRED
 Read edge
 ~~~~~~~~~
 
-A read of COMPLETED takes its word at the same edge as the release 1.0 words. Let A1 be the apb_clk edge at which the APB half raises its request, the edge after the one at which it first samples apb_psel high with the crossing idle. The core half's synchronizer samples the request at K1, the first core edge after A1 (an edge at the same instant does not see it), and then:
+A read of COMPLETED takes its word at the same edge as the release 1.0 words. Let A1 be the apb_clk edge at which the APB half raises its request. It is the edge after the one at which the APB half first samples apb_psel high, provided the crossing is idle, which it is from the third apb_clk edge after the previous access's apb_pready. An access that starts earlier waits for the crossing. The core half's synchronizer samples the request at K1, the first core edge after A1 (an edge at the same instant does not see it), and then:
 
 =============================================  ==========
 Step                                           Core edge
@@ -458,12 +458,12 @@ Read word taken (FIRED and COMPLETED alike)    K1 + 4
 Reply register                                 K1 + 5
 =============================================  ==========
 
-The read returns the count as it stands just before K1 + 4. A put counted at K1 + 4 itself is not in the word and is returned by the next read. The interface note allows either value (order free), and this is the one the design gives.
+The read returns the count as it stands just before K1 + 4. A put counted at K1 + 4 itself is not in the word and is returned by the next read. The interface note leaves the outcome free, and this is the one the design gives.
 
 Reset
 ~~~~~
 
-The stages and the counter are reset by unit_rst_n, the register block's own stage of the core reset. The merger clears tx_eop from the first edge at which it sees core_rst_n low and keeps it low until every stage has left reset, so no stage can take a pulse while unit_rst_n is low. A pulse already in the stages when the reset arrives is cleared with the counter. A put cut off by the reset never sends tx_eop and is never counted, and COMPLETED reads zero after the reset, as FIRED does.
+The stages and the counter are reset by unit_rst_n, the register block's own stage of the core reset, which follows core_rst_n by three edges. The merger clears tx_eop from the first edge at which it sees core_rst_n low and keeps it low until every stage has left reset, so no stage can take a pulse while unit_rst_n is low. A pulse already in the stages when the reset arrives is cleared with the counter. A put cut off by the reset never sends tx_eop and is never counted, and COMPLETED reads zero after the reset, as FIRED does.
 
 Implementation
 ~~~~~~~~~~~~~~
@@ -494,5 +494,7 @@ The cases are six puts on slot 0, the first with the restart flag, so the residu
      - 54 passed, 0 failed
    * - python3 model/check_model.py tests/cases/model_bad.txt
      - 0 passed, 1 failed (exit 1), as intended
+   * - python3 build/eco1/src/model/check_model.py (the patched copy of ECO 1, after make eco1-src)
+     - 57 passed, 0 failed
 
 The testbench runs and the flow runs that cover each hazard of the plan are listed in the design review note (Design review of creeper-tpc).
