@@ -5,7 +5,7 @@
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_ROWS_DIR := $(SIGNOFF_OUT)/rows
 SIGNOFF_PENDING := $(CREEPER_ROOT)/signoff/pending
-SIGNOFF_BOUNDS_THREADS := 4
+SIGNOFF_BOUNDS_THREADS := 2
 # Extra arguments to both sign-off runs, such as --record once a change has moved the recorded figures.
 SIGNOFF_ARGS ?=
 
@@ -20,14 +20,25 @@ SIGNOFF_TOP_CLOCK ?= $(TOP_REPORTS)/6_clock_tree.rpt
 
 SIGNOFF_ROWS := $(addprefix $(SIGNOFF_ROWS_DIR)/,01_signoff_tpc_lane.txt 02_signoff_creeper_tpc.txt \
   03_scan_tpc_lane.txt 04_scan_creeper_tpc.txt 05_fourstate.txt 06_flat_timing.txt 07_audit_tpc_lane.txt \
-  08_audit_creeper_tpc.txt 09_clock_tpc_lane.txt 10_clock_creeper_tpc.txt 11_bounds.txt 12_latency.txt)
+  08_audit_creeper_tpc.txt 09_clock_tpc_lane.txt 10_clock_creeper_tpc.txt 11_bounds.txt 12_latency.txt \
+  13_signoff_creeper_tpc_eco1.txt 14_scan_creeper_tpc_eco1.txt 15_fourstate_eco1.txt 16_flat_timing_eco1.txt \
+  17_audit_creeper_tpc_eco1.txt 18_clock_creeper_tpc_eco1.txt 19_bounds_eco1.txt 20_latency_eco1.txt)
+
+# The ECO's rows judge the final database of its flow variant and the patched copy of the RTL and bench.
+SIGNOFF_ECO1_RESULTS ?= $(ECO1_RESULTS)
+SIGNOFF_ECO1_NETLIST ?= $(SIGNOFF_ECO1_RESULTS)/6_final.v
 
 .PHONY: signoff signoff-checks test-bounds
+# The rows run side by side, two at a time, each at its own pinned thread count. Memory sets the number: a
+# Verilator build of the top's netlist takes about 6 GB, and a sign-off run of a top builds up to five at once, so
+# the two tops' runs go one after the other, each beside the lighter rows.
+SIGNOFF_JOBS := 2
 signoff:
 	$(MAKE) --no-print-directory lane
 	$(MAKE) --no-print-directory top
+	$(MAKE) --no-print-directory eco1
 	$(MAKE) --no-print-directory handoff
-	$(MAKE) --no-print-directory signoff-checks
+	$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) signoff-checks
 
 # Every row target records its check's outcome and succeeds, so that all of them run. The summary then fails
 # when any row failed.
@@ -183,3 +194,77 @@ $(SIGNOFF_ROWS_DIR)/12_latency.txt: always | $(SIGNOFF_ROWS_DIR)/02_signoff_cree
 test-bounds:
 	@mkdir -p $(BUILD)/tests
 	$(call expect_failure,python3 $(CREEPER_ROOT)/tests/bounds/bounds.py --patch $(CREEPER_ROOT)/tests/cases/bounds_long_loop.patch --work $(BUILD)/tests/bounds_long_loop,$(BUILD)/tests/bounds_long_loop.log,bounds_long_loop,residual_loop_cycles 17 is over 16)
+
+# ECO 1 ROWS
+$(SIGNOFF_ROWS_DIR)/13_signoff_creeper_tpc_eco1.txt: always | $(SIGNOFF_ROWS_DIR)/02_signoff_creeper_tpc.txt
+	$(call signoff_level,creeper_tpc_eco1,$(TOP_THREADS))
+
+$(SIGNOFF_ROWS_DIR)/14_scan_creeper_tpc_eco1.txt: always
+	@$(SIGNOFF_SHELL); status=0; \
+	python3 $(CREEPER_ROOT)/tests/scan/scan_shift.py creeper_tpc --netlist $(SIGNOFF_ECO1_NETLIST) \
+	  --chains $(SIGNOFF_ECO1_RESULTS)/scan_chains.txt --lane-netlist $(SIGNOFF_LANE_NETLIST) \
+	  --work $(SIGNOFF_OUT)/scan/creeper_tpc_eco1 > $(SIGNOFF_OUT)/scan_creeper_tpc_eco1.log 2>&1 || status=$$?; \
+	shifted=$$(grep -c '^chain .* bits checked' $(SIGNOFF_OUT)/scan_creeper_tpc_eco1.log || true); \
+	row scan_shift creeper_tpc_eco1 "$$shifted chains shifted" "every chain" "$$(own $$status scan_shift_creeper_tpc_eco1)"; \
+	mv $@.partial $@
+
+$(SIGNOFF_ROWS_DIR)/15_fourstate_eco1.txt: always
+	@$(SIGNOFF_SHELL); status=0; \
+	python3 $(CREEPER_ROOT)/tests/fourstate/fourstate.py --netlist $(SIGNOFF_ECO1_NETLIST) \
+	  --lane-netlist $(SIGNOFF_LANE_NETLIST) --work $(SIGNOFF_OUT)/fourstate_eco1 \
+	  > $(SIGNOFF_OUT)/fourstate_eco1.log 2>&1 || status=$$?; \
+	figure=$$(if [ $$status -eq 0 ]; then echo "control outputs known"; else echo "see fourstate_eco1.log"; fi); \
+	row fourstate creeper_tpc_eco1 "$$figure" "no X or Z after reset" "$$(own $$status fourstate_eco1)"; \
+	mv $@.partial $@
+
+$(SIGNOFF_ROWS_DIR)/16_flat_timing_eco1.txt: always | $(SIGNOFF_ROWS_DIR)/01_signoff_tpc_lane.txt
+	@$(SIGNOFF_SHELL); status=0; \
+	$(MAKE) --no-print-directory -C $(CREEPER_ROOT) flat-timing FLAT_TOP_RESULTS=$(SIGNOFF_ECO1_RESULTS) \
+	  FLAT_OUT=$(BUILD)/flat_eco1 > $(SIGNOFF_OUT)/flat_timing_eco1.log 2>&1 || status=$$?; \
+	grep -q '^PASS flat timing' $(SIGNOFF_OUT)/flat_timing_eco1.log || status=1; \
+	figure=$$(awk '$$1 ~ /^(func|shift)$$/ && NF >= 13 { \
+	    if (setup == "" || $$3 + 0 < setup) setup = $$3 + 0; if (hold == "" || $$5 + 0 < hold) hold = $$5 + 0 } \
+	  END { if (setup == "") print "no table"; else printf "setup %.1f ps, hold %.1f ps\n", setup, hold }' \
+	  $(BUILD)/flat_eco1/summary.txt 2>/dev/null || echo "no table"); \
+	row flat_timing creeper_tpc_eco1 "$$figure" "no negative slack" "$$(own $$status flat_timing_eco1)"; \
+	mv $@.partial $@
+
+$(SIGNOFF_ROWS_DIR)/17_audit_creeper_tpc_eco1.txt: always
+	$(call signoff_audit,creeper_tpc_eco1,$(SIGNOFF_ECO1_NETLIST),-block tpc_lane)
+
+$(SIGNOFF_ROWS_DIR)/18_clock_creeper_tpc_eco1.txt: always
+	@$(SIGNOFF_SHELL); \
+	utilization=$$(jq -e '.finish__design__instance__utilization * 100' $(ECO1_LOGS)/6_report.json 2>/dev/null || true); \
+	row utilization creeper_tpc_eco1 "$${utilization:+$$(printf '%.1f%%' $$utilization)}" "none" \
+	  "$$(if [ -n "$$utilization" ]; then echo n/a; else echo fail; fi)"; \
+	for corner in slow fast; do \
+	  line=$$(awk -v corner=$$corner '$$1 == corner && $$2 == "core_clk" && $$3 == "registers"' \
+	    $(ECO1_REPORTS)/6_clock_tree.rpt 2>/dev/null || true); \
+	  set -- $$line; \
+	  row skew creeper_tpc_eco1 "$${8:+$$corner $$8 ps over $$4 registers}" none "$$(if [ -n "$$8" ]; then echo n/a; else echo fail; fi)"; \
+	  row insertion_delay creeper_tpc_eco1 "$${7:+$$corner $$5 to $$7 ps}" none "$$(if [ -n "$$7" ]; then echo n/a; else echo fail; fi)"; \
+	done; \
+	mv $@.partial $@
+
+# The residual loop and the same-slot start on the patched RTL and bench, which counts the SRAM writes through its
+# own model of the macro.
+$(SIGNOFF_ROWS_DIR)/19_bounds_eco1.txt: always
+	@$(SIGNOFF_SHELL); status=0; \
+	python3 $(CREEPER_ROOT)/tests/bounds/bounds.py --design $(ECO1_BUILD)/design.json \
+	  --sram-model $(ECO1_SRC)/tb/models/fakeram_256x64_writes.sv --work $(SIGNOFF_OUT)/bounds_eco1 \
+	  -j $(SIGNOFF_BOUNDS_THREADS) > $(SIGNOFF_OUT)/bounds_eco1.log 2>&1 || status=$$?; \
+	loop=$$(awk '$$1 == "residual_loop_cycles" { print $$2 }' $(SIGNOFF_OUT)/bounds_eco1.log || true); \
+	start=$$(awk '$$1 == "same_slot_start_cycles" { print $$2 }' $(SIGNOFF_OUT)/bounds_eco1.log || true); \
+	row residual_loop creeper_tpc_eco1 "$${loop:+$$loop cycles read to write}" "16 cycles" "$$(own $$status residual_loop_eco1)"; \
+	row same_slot_start creeper_tpc_eco1 "$${start:+$$start cycles last read to next}" "14 cycles" "$$(own $$status same_slot_start_eco1)"; \
+	mv $@.partial $@
+
+$(SIGNOFF_ROWS_DIR)/20_latency_eco1.txt: always | $(SIGNOFF_ROWS_DIR)/13_signoff_creeper_tpc_eco1.txt
+	@$(SIGNOFF_SHELL); \
+	report=$(SIGNOFF_OUT)/creeper_tpc_eco1/report.json; \
+	latency=$$(jq -e '.figures.bench_max_latency_cycles' $$report 2>/dev/null || true); \
+	status=$$(jq -r '[.checks.goals.items[]? | select(.name == "bench_max_latency_cycles") \
+	  | if has("pending") then "open goals:bench_max_latency_cycles" else .status end] | first // "fail"' \
+	  $$report 2>/dev/null || echo fail); \
+	row port_latency creeper_tpc_eco1 "$${latency:+$$latency cycles}" "20 cycles" "$$status"; \
+	mv $@.partial $@

@@ -63,8 +63,16 @@ signoff run signoff/tpc_lane.toml --only lock,design,bench,coverage,mutants --ou
   > "$log_dir/signoff_lane_function.log" 2>&1 &
 pid_lane=$!
 
+# ECO 1, ON THE PATCHED COPY, IN THE BACKGROUND
+step eco1_src make --no-print-directory eco1-src
+start_eco1=$SECONDS
+signoff run signoff/creeper_tpc_eco1.toml --only lock,design,bench,coverage,mutants --out "$log_dir/signoff_eco1" -j 4 \
+  > "$log_dir/signoff_eco1_function.log" 2>&1 &
+pid_eco1=$!
+
 # MODEL
 step model_check python3 model/check_model.py
+step model_check_eco1 python3 build/eco1/src/model/check_model.py
 expect_failure model_bad_input "0 passed, 1 failed" python3 model/check_model.py tests/cases/model_bad.txt
 
 # FOUR-STATE RESET
@@ -82,9 +90,13 @@ step lane_early signoff run signoff/tpc_lane.toml --early build/tpc_lane/results
 step top_synth make --no-print-directory top-synth
 step top_early signoff run signoff/creeper_tpc.toml --early build/creeper_tpc/results/asap7/creeper_tpc/base/1_2_yosys.v \
   --out "$log_dir/top_early" -j 3
+step eco1_synth make --no-print-directory eco1-synth
+step eco1_early signoff run signoff/creeper_tpc_eco1.toml --early build/creeper_tpc/results/asap7/creeper_tpc/eco1/1_2_yosys.v \
+  --out "$log_dir/eco1_early" -j 3
 
 finish_background signoff_top_function $pid_top $start_top
 finish_background signoff_lane_function $pid_lane $start_lane
+finish_background signoff_eco1_function $pid_eco1 $start_eco1
 
 echo "$passed passed, $failed failed"
 test "$failed" -eq 0

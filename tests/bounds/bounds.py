@@ -55,6 +55,10 @@ def main():
     parser = argparse.ArgumentParser(description="Residual loop and same-slot start of creeper_tpc, from the "
                                      "testbench's runs on the RTL with monitors bound into the lanes and the top.")
     parser.add_argument("--patch", type=Path, help="a patch to apply to a copy of the RTL")
+    parser.add_argument("--design", type=Path, default=ROOT / "design.json",
+                        help="design file whose RTL and bench are run, paths from the project's root")
+    parser.add_argument("--sram-model", type=Path, default=ROOT / "tb/models/fakeram_256x64.v",
+                        help="behavioral model of fakeram_256x64 that the bench is built with")
     parser.add_argument("--work", type=Path, help="default: build/bounds/rtl or the patch's name")
     parser.add_argument("--test", action="append", help="plusargs of one run, default: every run of design.json")
     parser.add_argument("-j", "--jobs", type=int, default=4, help="compile jobs")
@@ -69,14 +73,14 @@ def main():
             raise Failure(f"missing tool {tool}")
 
     # SOURCES
-    design = json.loads(need_file(ROOT / "design.json").read_text())
+    design = json.loads(need_file(args.design).read_text())
     rtl = ROOT / "rtl"
     if args.patch:
         rtl = work / "rtl"
         shutil.copytree(ROOT / "rtl", rtl)
         run(["patch", "-p1", "-d", str(work), "-i", str(need_file(args.patch.resolve()))], work / "patch.log")
         print(f"patched copy of the RTL: {(work / 'patch.log').read_text().strip()}")
-    sources = [need_file(ROOT / "tb/models/fakeram_256x64.v"), need_file(ROOT / "tb/models/ICGx1_ASAP7_75t_R.v")]
+    sources = [need_file(args.sram_model), need_file(ROOT / "tb/models/ICGx1_ASAP7_75t_R.v")]
     sources += [need_file(rtl / Path(name).name if name.startswith("rtl/") else ROOT / name)
                 for name in design["files"] + design["bench"]["files"]]
     sources += [need_file(ROOT / "tests/bounds" / name) for name in ("tpc_bounds_loop.sv", "tpc_bounds_start.sv")]
