@@ -63,12 +63,8 @@ signoff run signoff/tpc_lane.toml --only lock,design,bench,coverage,mutants --ou
   > "$log_dir/signoff_lane_function.log" 2>&1 &
 pid_lane=$!
 
-# ECO 1, ON THE PATCHED COPY, IN THE BACKGROUND
+# ECO 1, THE PATCHED COPY
 step eco1_src make --no-print-directory eco1-src
-start_eco1=$SECONDS
-signoff run signoff/creeper_tpc_eco1.toml --only lock,design,bench,coverage,mutants --out "$log_dir/signoff_eco1" -j 4 \
-  > "$log_dir/signoff_eco1_function.log" 2>&1 &
-pid_eco1=$!
 
 # MODEL
 step model_check python3 model/check_model.py
@@ -96,7 +92,10 @@ step eco1_early signoff run signoff/creeper_tpc_eco1.toml --early build/creeper_
 
 finish_background signoff_top_function $pid_top $start_top
 finish_background signoff_lane_function $pid_lane $start_lane
-finish_background signoff_eco1_function $pid_eco1 $start_eco1
+
+# The ECO's function checks start once the release top's have ended, since both build the whole top's bench.
+step signoff_eco1_function signoff run signoff/creeper_tpc_eco1.toml --only lock,design,bench,coverage,mutants \
+  --out "$log_dir/signoff_eco1" -j 6
 
 echo "$passed passed, $failed failed"
 test "$failed" -eq 0
