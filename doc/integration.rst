@@ -3,7 +3,7 @@ Integration of creeper-tpc
 
 creeper-tpc is delivered as a hard macro. It sits between the PCIe DMA engine on its west edge and the transport on its east edge. Descriptor posts and completion events arrive on the north edge and software reaches the registers over APB on the south edge. The ports and formats are given in the interface note (Interface of creeper-tpc). This note gives what the chip team needs to place, power, clock and time the block, and what its neighbours must do so that it works.
 
-The design is signed off. The closing run (one ``make signoff`` on a clean checkout of commit 2c66538) gave SIGNOFF PASS for lane run 25 and top run t8, every project check passed, flat timing included (hold +11.5 ps), and the release runs (``signoff run --release``) passed at both levels. The figures below are those of the closing run (runs/creeper_tpc_signoff_3.rst). Lane run 25 rebuilt run 24 with the same databases. Top run t8 has the same databases as t7 up to routing and differs from its ECO on (the lane scan-input buffers and a slew repair on its own routes), so the outline, pins, lane positions and chains of t7 are also t8's. The clock insertion delays of the routed top, the hold buffers by port and the hand-off check were measured on t7 only, and they name it.
+The design is signed off. The closing run (one ``make signoff`` on a clean checkout of commit 2c66538) gave SIGNOFF PASS for lane run 25 and top run t8, every project check passed, flat timing included (hold +11.5 ps), and the release runs (``signoff run --release``) passed at both levels. The figures below are those of the closing run (runs/creeper_tpc_signoff_3.rst). Lane run 25 rebuilt run 24 with the same databases. Top run t8 has the same databases as t7 up to routing and differs from its ECO on (the lane scan-input buffers and a slew repair on its own routes), so the outline, pins, lane positions and chains of t7 are also t8's. The clock insertion delays of the routed top and the hold buffers by port come from lane run 26 and top run t9, which rebuild release 1.0 (run 25 and t8) from the same flow with ``make lane`` and ``make top``. Run 26 repeats the sign-off figures of run 25. Sign-off was not run on t9, but its ECO added the same 1,540 cells as t8's and ended at the same hold slack in the flow's extraction. The hand-off check was measured on t7 only and names it.
 
 Outline and placement
 ---------------------
@@ -119,29 +119,29 @@ Clocks
 
 core_clk runs at 1.0 GHz and apb_clk at 100 MHz, asynchronous to each other. In shift mode both run at 100 MHz. Both must run while their resets are asserted, because every flop has a synchronous reset.
 
-Insertion delay from the clock pin, without the OCV derates (top run t7, routed database with the flow's extraction, ``make analyses``):
+Insertion delay from the clock pin, without the OCV derates (top run t9, routed database with the flow's extraction, ``make analyses``):
 
 ===================================  ======  =====  ================  =======
 Clock and sinks                      Corner  Sinks  Min to max        Mean
 ===================================  ======  =====  ================  =======
-core_clk, top's own registers        SS      5,507  471.8 to 564.0    512.8
-core_clk, top's own registers        TT      5,507  360.8 to 434.4    390.2
-core_clk, top's own registers        FF      5,507  293.6 to 360.2    320.0
-core_clk, lanes' clock pins          SS      8      283.4 to 294.1    289.1
-core_clk, lanes' clock pins          TT      8      213.4 to 222.9    218.6
-core_clk, lanes' clock pins          FF      8      173.5 to 182.2    178.3
-apb_clk, registers                   SS      137    137.5 to 141.7    139.8
+core_clk, top's own registers        SS      5,507  471.6 to 564.5    512.2
+core_clk, top's own registers        TT      5,507  360.2 to 435.1    389.7
+core_clk, top's own registers        FF      5,507  292.9 to 361.1    319.6
+core_clk, lanes' clock pins          SS      8      283.3 to 294.1    288.8
+core_clk, lanes' clock pins          TT      8      213.2 to 222.9    218.3
+core_clk, lanes' clock pins          FF      8      173.4 to 182.2    178.1
+apb_clk, registers                   SS      137    137.5 to 141.7    139.7
 apb_clk, registers                   TT      137    102.3 to 106.3    104.4
 apb_clk, registers                   FF      137    83.9 to 87.9      86.0
 ===================================  ======  =====  ================  =======
 
-All figures are in ps. A lane's own tree adds its insertion behind its clock pin (lane run 25: 231.0 to 300.6 ps at SS), so the lanes' registers are balanced with the top's. Sign-off's own extraction gives slightly different figures. Run t8 reads 461.3 to 551.6 ps at SS over the same 5,507 registers, and run t7 read a mean of 502.2 ps at SS and 314.3 ps at FF.
+All figures are in ps. A lane's own tree adds its insertion behind its clock pin (lane run 26: 231.0 to 300.6 ps at SS), so the lanes' registers are balanced with the top's. The flow's final clock report, which takes each arrival midway between its early and late arrival with the 5% OCV, reads a little lower. In run t9 it gives 461.3 to 551.6 ps at SS (mean 501.5 ps) and 288.7 to 353.9 ps at FF (mean 313.9 ps) over the same 5,507 registers, the same ranges as in run t8.
 
-Every port budget counts from the mean clock arrival at the top's own registers, with the lanes' internal registers left out. Sign-off sees each lane as a macro and takes that mean, and flat timing takes the same one (flow/flat/flat_timing.tcl, section PORT BUDGET REFERENCE). The chip's clock tree must therefore deliver core_clk to the neighbours' port registers at the block's mean insertion, 512.8 ps after the block's clock pin at SS in run t7 (502.2 ps with sign-off's extraction), and apb_clk likewise at 139.8 ps. Any difference is taken from the budgets in the specification (section Port budgets). The block assumes an uncertainty of 30 ps for setup and 8 ps for hold on both clocks.
+Every port budget counts from the mean clock arrival at the top's own registers, with the lanes' internal registers left out. Sign-off sees each lane as a macro and takes that mean, and flat timing takes the same one (flow/flat/flat_timing.tcl, section PORT BUDGET REFERENCE). The chip's clock tree must therefore deliver core_clk to the neighbours' port registers at the block's mean insertion, 512.2 ps after the block's clock pin at SS in run t9 (501.5 ps in the flow's final clock report), and apb_clk likewise at 139.7 ps (137.1 ps). Any difference is taken from the budgets in the specification (section Port budgets). The block assumes an uncertainty of 30 ps for setup and 8 ps for hold on both clocks.
 
 The block's own port registers lie within 40.2 ps of the mean arrival with sign-off's extraction at SS in run t8, against a limit of 50 ps, and within 27.7 ps at TT and 25.2 ps at FF. The worst of them is u_merger tx_data[40], which is early.
 
-No input budget has a minimum delay, so run t8 carries 10,036 hold buffers, as t7 did, and most of them lie between the inputs and their registers. On t7's final database the 1,025 dma_rd inputs had 5,893 of them, about 5.7 for each west data input. A minimum delay guaranteed by a neighbour, such as its clock-to-output, would remove most of them.
+No input budget has a minimum delay, so run t9 carries 10,036 hold buffers, as t7 and t8 did, and 5,657 of them lie on the buffer chains behind the inputs. In t9's final netlist the 1,025 dma_rd inputs have 4,865 of them, about 4.7 for each west data input. We counted the cells named hold* on the chain of buffers from each input port up to the first cell that is not a buffer, usually the port register. With the port buffers, the dma_rd chains hold 5,893 buffers, as in t7's record. A minimum delay guaranteed by a neighbour, such as its clock-to-output, would remove most of them.
 
 Reset
 -----

@@ -331,12 +331,12 @@ The grid was revised with M7 straps of both rails beside the lanes' pin centres 
 Routed analyses
 ---------------
 
-``make analyses`` reads the routed lane and top (result folders as make variables, ANALYSIS_LANE_RESULTS, ANALYSIS_TOP_RESULTS and ANALYSIS_LANE_VIEWS) with the flow's own extraction and writes its tables to build/analysis. The lane's figures below are from run 25, which has the same databases as run 24. The top's are from run t7, whose final database t8's ECO replaced. Sign-off extracts with its own via resistances, so its slacks can differ from these by a few ps.
+``make analyses`` reads the routed lane and top (result folders as make variables, ANALYSIS_LANE_RESULTS, ANALYSIS_TOP_RESULTS and ANALYSIS_LANE_VIEWS) with the flow's own extraction and writes its tables to build/analysis. The figures below are from lane run 26 and top run t9, which rebuild release 1.0 (lane run 25 and top run t8) from the same flow with ``make lane`` and ``make top``. Run 26 repeats the sign-off figures of run 25 exactly. Sign-off was not run on t9. Its ECO added the same 1,540 cells as t8's and one more in the repair on the new routes, and ended at t8's hold slack in the flow's extraction (+11.5 ps at FF and +14.6 ps at SS). Sign-off extracts with its own via resistances, so its slacks can differ from these by a few ps.
 
 Residual loop by stage
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Every stage of the loop is one cycle, from the edge at which the SRAMs capture the read address to the edge at which they capture the write, so the loop is exactly the 13 edges of the table and L does not depend on timing. Worst setup slack at SS with 5% OCV, lane run 25 (``make analyses``, residual_loop.tsv):
+Every stage of the loop is one cycle, from the edge at which the SRAMs capture the read address to the edge at which they capture the write, so the loop is exactly the 13 edges of the table and L does not depend on timing. Worst setup slack at SS with 5% OCV, lane run 26 (``make analyses``, residual_loop.tsv):
 
 ====  ================================  ========  ====================================================================
 Edge  Stage                             Slack ps  Worst path
@@ -361,26 +361,26 @@ The block maximum is the tightest stage and sets the lane's sign-off setup slack
 West fan-out and east merge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The 1,024 west port registers (the dispatch slices' lane_data) all stand in the west strip at x = 1.73 to 12.42 um, and the 576 east port registers (u_merger tx_data and tx_side) all in the east strip at x = 180.09 to 187.92 um, beside the lane column at 13.08 to 179.40 um (top run t7, ``make analyses``, edges_slow.tsv and edges_fast.tsv). Each register sits level with its pin and its lane pin, so no data wire runs along the column.
+The 1,024 west port registers (the dispatch slices' lane_data) all stand in the west strip at x = 1.73 to 12.42 um, and the 576 east port registers (u_merger tx_data and tx_side) all in the east strip at x = 180.09 to 187.92 um, beside the lane column at 13.08 to 179.40 um (top run t9, ``make analyses``, edges_slow.tsv and edges_fast.tsv). Each register sits level with its pin and its lane pin, so no data wire runs along the column.
 
 ===============================  ===========  =======  ========  ========  =======  ========  =======
 Group                            Connections  Span um  Net um    Setup SS  Hold SS  Setup FF  Hold FF
 ===============================  ===========  =======  ========  ========  =======  ========  =======
-dma_rd_data to port registers    1,024        11.5     6.9       +238.2    +41.9    +374.5    +13.5
-Port registers to lane in_data   1,024        10.6     62.9      +574.7    +115.7   +770.3    +40.2
-Lane outputs to merger           576          7.9      5.9       +611.7    +77.1    +801.3    +22.5
-Merger to tx_data and tx_side    576          11.5     84.7      +260.2    +59.8    +340.4    +24.2
+dma_rd_data to port registers    1,024        11.5     6.9       +236.6    +41.1    +373.4    +13.5
+Port registers to lane in_data   1,024        10.6     62.9      +577.1    +115.7   +772.2    +40.2
+Lane outputs to merger           576          7.9      5.9       +613.7    +77.2    +803.1    +22.7
+Merger to tx_data and tx_side    576          11.5     84.7      +259.9    +60.7    +339.9    +24.1
 ===============================  ===========  =======  ========  ========  =======  ========  =======
 
-Slacks are in ps, with the port budgets of this specification. The span is the longest distance from a driver to its register, lane pin or port, across and along the die, and the net the longest routed net of the group from the database. Lane outputs are out_data and out_scale. The two long nets are scan hops: the QN net of a port register also carries the scan input of the next flop of its chain, about 61 um to the south for lane_gen[4] lane_data[87] and 82 um to the south for u_merger tx_data[180]. Their functional branches run within the strip. The west hold at FF (+13.5 ps on dma_rd_data[299]) is the tightest of these figures, and the east hold at FF (+24.2 ps on tx_data[123]) is the same as sign-off's output hold at FF.
+Slacks are in ps, with the port budgets of this specification. The span is the longest distance from a driver to its register, lane pin or port, across and along the die, and the net the longest routed net of the group from the database. Lane outputs are out_data and out_scale. The two long nets are scan hops: the QN net of a port register also carries the scan input of the next flop of its chain, about 61 um to the south for lane_gen[4] lane_data[87] and 82 um to the south for u_merger tx_data[180]. Their functional branches run within the strip. The west hold at FF (+13.5 ps on dma_rd_data[922]) is the tightest of these figures, and the east hold at FF is +24.1 ps on tx_data[123].
 
 Area and power by unit
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Synthesis keeps a name only on flops and macros, so every other cell is counted with the unit that most of its loads belong to (through hold and port buffers), and a cell that only drives output ports with its driver. The lane's own registers are grouped by the sections of its RTL. Lane run 25 and top run t7, ``make analyses`` (units_lane.tsv and units_top.tsv). The power here is vectorless, at the typical corner with every input toggling at an activity of 0.1 and the test controls held at 0, and is an estimate. The workload's power comes from sign-off. Lane run 25 reads 32.37 mW, of which 24.0 mW is in the four SRAMs at 6 mW each, and top run t8 reads 274.0 mW with the lanes, 15.0 mW of it in the top's own cells.
+Synthesis keeps a name only on flops and macros, so every other cell is counted with the unit that most of its loads belong to (through hold and port buffers), and a cell that only drives output ports with its driver. The lane's own registers are grouped by the sections of its RTL. Lane run 26 and top run t9, ``make analyses`` (units_lane.tsv and units_top.tsv). The power here is vectorless, at the typical corner with every input toggling at an activity of 0.1 and the test controls held at 0, and is an estimate. The workload's power comes from sign-off. Lane run 25 reads 32.37 mW, of which 24.0 mW is in the four SRAMs at 6 mW each, and top run t8 reads 274.0 mW with the lanes, 15.0 mW of it in the top's own cells.
 
 ================================  ======  ==========  =========
-tpc_lane unit (run 25)            Cells   Area, um2   Power, mW
+tpc_lane unit (run 26)            Cells   Area, um2   Power, mW
 ================================  ======  ==========  =========
 u_sram0 to u_sram3 (macros)       4       2,809.0     11.3
 g_adder (BF16 adders)             6,169   790.3       6.4
@@ -396,22 +396,23 @@ Cells outside the SRAMs           18,156  2,685.2     20.5
 ================================  ======  ==========  =========
 
 ================================  ======  ==========  =========
-creeper_tpc unit (run t7)         Cells   Area, um2   Power, mW
+creeper_tpc unit (run t9)         Cells   Area, um2   Power, mW
 ================================  ======  ==========  =========
-u_inflight_queue                  3,788   822.4       0.1
+u_inflight_queue                  3,786   822.2       0.1
 u_desc_table                      4,089   782.0       1.3
 Hold buffers                      10,036  731.6       0.5
 Clock tree                        3,111   723.5       11.1
 u_dispatch_slice (8)              2,361   463.5       1.5
 u_merger                          1,393   259.2       0.7
-u_registers                       1,298   253.2       0.6
-u_request_port                    1,957   180.4       0.1
+u_registers                       1,299   253.3       0.6
+u_request_port                    1,959   181.0       0.1
 Port buffers                      1,933   141.3       0.1
-Other units                       2,534   363.5       0.6
-Cells outside the lanes           32,500  4,720.6     16.6
+Lane scan-input buffers           64      4.7         0.0
+Other units                       2,535   363.5       0.6
+Cells outside the lanes           32,566  4,725.8     16.6
 ================================  ======  ==========  =========
 
-Fill, tap and end cells are left out (1,960.7 um2 in the lane, 17,413.7 um2 at the top), and at the top the eight lanes (67,539.2 um2 as macros) count with their own level. The areas agree with the run table (2,685.1 um2 in run 25 and 4,722.5 um2 in t7) to within 2 um2. The SRAMs count here with their Liberty power, about 2.8 mW each, and not with the 6 mW that the grid and the power budget take. The vectorless estimate puts the lane's cells outside the SRAMs at 20.5 mW against 8.4 mW on the workload, so its split by unit shows where the power goes but is not a figure to budget with. The clock tree takes most of the top's own power, 11.1 of 16.6 mW here and 9.3 of 15.0 mW in sign-off's figures for run t7.
+Fill, tap, end and tie cells are left out (1,960.7 um2 in the lane, 17,408.4 um2 at the top), and at the top the eight lanes (67,539.2 um2 as macros) count with their own level. The 64 buffers that the ECO puts ahead of the lanes' scan inputs drive only lane pins, so the analysis counts them with the lanes, and the table shows them apart. The areas agree with the flow's final reports (2,685.1 um2 in run 26 and 4,727.8 um2 in t9, the run table's figures for run 25 and t8) to within 2 um2. The SRAMs count here with their Liberty power, about 2.8 mW each, and not with the 6 mW that the grid and the power budget take. The vectorless estimate puts the lane's cells outside the SRAMs at 20.5 mW against 8.4 mW on the workload, so its split by unit shows where the power goes but is not a figure to budget with. The clock tree takes most of the top's own power, 11.1 of 16.6 mW here and 9.3 of 15.0 mW in sign-off's figures for run t7.
 
 ECO 1: completion count
 -----------------------
