@@ -63,10 +63,12 @@ $(ECO1_BUILD)/eco1_cells.tcl: $(ECO1_LOGIC_RESULTS)/1_2_yosys.v $(ECO1_RESULTS)/
 	mv $@.partial $@
 
 # ECO STAGE
+# Hold is repaired 30 ps inside on the new nets, the only ones that the stage may buffer. In the first trial a
+# shift hop repaired to 15 ps on estimated wires read -0.5 ps once routed.
 # Cells, placement, scan and repair (eco.tcl), then the route of the stripped nets (route.tcl). A route that stops
 # on a pin without an access point (DRT-1231) names the pin, whose net and neighbours are stripped too in the next
 # attempt, three attempts at most. Then the fill and the check on the new extraction (finish.tcl).
-ECO1_SETTINGS := NUM_CORES=$(ECO1_THREADS) KEEP_VARS=1 ECO_HOLD_MARGIN=15 ECO_SLEW_MARGIN=20 \
+ECO1_SETTINGS := NUM_CORES=$(ECO1_THREADS) KEEP_VARS=1 ECO_HOLD_MARGIN=30 ECO_SLEW_MARGIN=20 \
   ECO1_CELLS=$(ECO1_BUILD)/eco1_cells.tcl ECO1_START_SPEF=$(TOP_RESULTS)/6_final.spef \
   ECO1_START_CHAINS=$(TOP_RESULTS)/scan_chains.txt
 ECO1_RUN = $(ECO1_ORFS) $(ECO1_SETTINGS) run RUN_SCRIPT=$(ECO1_FLOW)/$(1).tcl RUN_LOG_NAME_STEM=eco1_$(1)

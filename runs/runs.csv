@@ -40,3 +40,5 @@ t6,creeper_tpc,lane run 23; clock wires estimated with M5's figures; every long 
 t7,creeper_tpc,lane run 24; clock wires estimated with M5's figures; every long leaf split; grid revision (lane entry straps; two-column stacks; bump rails alternating); slew repaired 20% inside; ECO with design repair and 15 ps hold routing every net again,sign-off PASS (flat timing open),+34.6 (sign-off SS),0,+10.8 (sign-off FF),0,0,4722.5,creeper_tpc_signoff_2.rst
 25,tpc_lane,none: the closing run's lane from synthesis (make signoff on a clean checkout); databases equal to run 24's,sign-off PASS (release PASS),+214.6 (sign-off SS),0,+12.0 (sign-off FF),0,0,2685.1,creeper_tpc_signoff_3.rst
 t8,creeper_tpc,lane run 25; the closing run (make signoff on a clean checkout); flow equal to t7 up to routing; ECO with 64 lane scan-input buffers and slew repair on its own routes (margin 20%),sign-off PASS; every project check passes,+36.8 (sign-off SS),0,+11.5 (sign-off FF),0,0,4727.8,creeper_tpc_signoff_3.rst
+26,tpc_lane,none: release 1.0's lane rebuilt on a new machine (make lane) as the start of ECO 1; sign-off figures equal run 25's,sign-off run (rebuilt check needs the hand-off; see creeper_tpc_eco1.rst),+214.6 (sign-off SS),0,+12.0 (sign-off FF),0,0,2685.1,creeper_tpc_eco1.rst
+t9,creeper_tpc,lane run 26; release 1.0's top rebuilt on a new machine (make top) as ECO 1's start database; its ECO stage gave t8's figures (1540 cells; one in the repair round),final database (the ECO's start; the release top's own sign-off run not repeated),+39.8 (flow's extraction SS),0,+11.5 (flow's extraction FF),0,0,4727.8,creeper_tpc_eco1.rst

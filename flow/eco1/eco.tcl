@@ -131,7 +131,12 @@ set climb [expr {$fired_y - $eop_y}]
 set way [expr {$climb + $eop_x - $fired_x}]
 set stages [llength [lsearch -all -glob [lmap inst $flops {$inst getName}] {u_completion.*}]]
 
+# Release 1.0's first trial piled every register on FIRED's centre, and legalization packed them and their gates
+# so tightly that the router left 82 markers there (shorts on M2). The registers are spread over 40 um of the
+# north end, in rows 2 um apart.
 set places [dict create]
+set spread [ord::microns_to_dbu 40.0]
+set register 0
 foreach inst $flops {
   set name [$inst getName]
   if {[regexp {^u_completion\.stage_q\\\[(\d+)\\\]} $name -> stage]} {
@@ -142,7 +147,9 @@ foreach inst $flops {
       dict set places $name [list [expr {$eop_x - ($distance - $climb)}] $fired_y]
     }
   } else {
-    dict set places $name [list $fired_x $fired_y]
+    dict set places $name [list [expr {$fired_x + $spread * (($register % 16) - 7.5) / 16}] \
+      [expr {$fired_y - [ord::microns_to_dbu 2.0] * ($register / 16)}]]
+    incr register
   }
 }
 
@@ -235,6 +242,7 @@ dict for {bit chain} $chains {
   }
 }
 set new_names [lmap inst $flops {$inst getName}]
+set scan_buffers 0
 foreach inst $flops {
   lassign [eco1_center $inst] x y
   set best {}
@@ -255,7 +263,18 @@ foreach inst $flops {
   }
   set next [eco1_inst [lindex $members $position]]
   set scan_net [[$next findITerm SI] getNet]
-  [$inst findITerm SI] connect $scan_net
+  # The scan input takes its own buffer, so that the shift hop into the new flop has a new net that hold repair
+  # may buffer. On the released net it could not: the first trial read -19.4 ps at FF on such a hop.
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] eco1_scan_buffer_$scan_buffers]
+  lassign [eco1_center $inst] bx by
+  $buffer setLocation $bx $by
+  $buffer setPlacementStatus PLACED
+  set buffered [odb::dbNet_create $block eco1_scan_in_$scan_buffers]
+  [$buffer findITerm A] connect $scan_net
+  [$buffer findITerm Y] connect $buffered
+  [$inst findITerm SI] connect $buffered
+  lappend new_cells $buffer
+  incr scan_buffers
   [$next findITerm SI] disconnect
   [$next findITerm SI] connect [[$inst findITerm QN] getNet]
   dict set chains $bit [list $clock [linsert $members $position [$inst getName]]]
@@ -263,6 +282,8 @@ foreach inst $flops {
     [eco1_um $best_distance]]
 }
 eco1_write_chains $::env(RESULTS_DIR)/scan_chains.txt $chains
+global_connect
+eco_legalize
 
 # REPAIR ON THE NEW NETS
 # Every released net is dont_touch while slew, capacitance and hold are repaired, so that only new nets get buffers
@@ -316,10 +337,10 @@ foreach name $released_nets {
 }
 
 # NETS THAT THE ROUTE STAGE STRIPS
-# Every net on a new or changed cell, and every net of a released cell within a micron of one. New cells beside
+# Every net on a new or changed cell, and every net of a released cell within 2 um of one. New cells beside
 # released ones can take the access points of the released pins, and the router then stops with DRT-1231 on a net
 # it was not asked to route.
-set margin [ord::microns_to_dbu 1.0]
+set margin [ord::microns_to_dbu 2.0]
 set bin [ord::microns_to_dbu 10.0]
 set bins [dict create]
 foreach inst [$block getInsts] {

@@ -61,7 +61,8 @@ foreach name [lsort -unique $names] {
 }
 puts "eco1 route: $stripped nets stripped ($access_nets pins without access point from earlier attempts)"
 
-# The layers and passes of the release's route (route.tcl of the top).
+# The layers of the release's route (route.tcl of the top). The first trial still held 82 markers after the
+# release's eight passes, falling by a third in the last, so the ECO's route runs up to 20.
 set_routing_layers -signal M2-M7 -clock $::env(MIN_CLK_ROUTING_LAYER)-M7
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco1_drc.rpt -droute_end_iter 8 -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/5_eco1_drc.rpt -droute_end_iter 20 -verbose 1
 orfs_write_db $::env(RESULTS_DIR)/5_eco1_routed.odb
