@@ -94,7 +94,7 @@ foreach cell $eco1_cells {
   }
   foreach {pin net_name} $pins {
     set iterm [$inst findITerm $pin]
-    if {$net_name in {core_clk unit_rst_n}} {
+    if {$net_name in {core_clk unit_rst_n stage_rst_n}} {
       lappend late_pins [list $iterm $net_name]
       continue
     }
@@ -209,6 +209,8 @@ global_connect
 eco_legalize
 
 # CLOCK, RESET AND SCAN ENABLE
+# The stages take the reset through a port of their own (stage_rst_n), so that synthesis gives them no buffer
+# shared with the counter. In the first trial that shared net pulled the stages' gates halfway across the lanes.
 # Each pin joins the nearest net of its tree: a leaf of the free core_clk tree, at most three new flops a leaf,
 # and a net of the reset tree or the scan-enable tree that has the right polarity, at most eight new pins a net.
 set ::eco1_used [dict create]

@@ -2,6 +2,7 @@
 module tpc_eco1_logic (
   input  logic        core_clk,
   input  logic        unit_rst_n,
+  input  logic        stage_rst_n,        // unit_rst_n again, joined beside the stages
   input  logic        tx_done_n,          // QN of the tx_eop port register
   input  logic        command_valid_n,    // QN of the crossing's command register
   input  logic [9:0]  command_address_n,
@@ -21,7 +22,7 @@ module tpc_eco1_logic (
   // COMPLETION PULSE
   tpc_completion u_completion (
     .core_clk   (core_clk),
-    .unit_rst_n (unit_rst_n),
+    .unit_rst_n (stage_rst_n),
     .tx_done    (~tx_done_n),
     .completion (completion)
   );
