@@ -41,6 +41,12 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 
+# Global routing follows every change from here on, so that each new or changed net gets guides at the end. In
+# the first trial it started only before the repair, and the 251 nets made before it had no guides and were left
+# unrouted.
+source [file join $::eco_flow fastroute.tcl]
+global_route -start_incremental
+
 # NEW CELLS
 # Flops become scan flops of the same drive, as the flow's swap made them. Registers carry the names that the
 # patched RTL's synthesis gives them (netlist_to_tcl.py).
@@ -327,8 +333,6 @@ foreach name $touched_names {
   set_load [expr {$span * $wire_ff_per_um}] [get_nets [string map {\\ \\\\} $name]]
 }
 
-source [file join $::eco_flow fastroute.tcl]
-global_route -start_incremental
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose
 eco_legalize
