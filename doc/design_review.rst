@@ -133,3 +133,43 @@ Later cases
      - The clear wins. The put at that edge uses the old valid bit, and the next put on the slot starts from zero residuals. Header bit 40 tells which put that was.
      - test=apb_regs. Model check, slot clear at the first beat. The clear and the first beat cannot be forced to one core edge from the pins, so the run sweeps the clear across the first beat and checks whichever order occurred.
      - Pass, with the order at the meeting edge left to chance
+
+ECO 1 review
+------------
+
+The plan of ECO 1 was reviewed by one reader who had no part in it and who got the requirements, the plan and the released documents, RTL and flow scripts. The reader worked cases by reading and ran nothing. The status is that of the first trials of the ECO (runs/creeper_tpc_eco1.rst), none of them signed off yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 24 21 14
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - E1
+     - The plan put the counter at the south end, while FIRED and the read stages sit at the middle of the north end and the reply register at the north-west corner. A counter at the south sends 33 nets about 470 um to the reply register in one cycle, and the only chain at the south is on apb_clk.
+     - high
+     - The counter, its word and its select sit beside FIRED. The pulse climbs the east strip through four register stages (tpc_completion), and the count edge moves to E + 5. The specification's floorplan text places the register block at the north end.
+     - Sign-off timing of creeper_tpc_eco1 at SS and FF, the picture of the routed ECO top, and the bench's exact model of the count edge and read edge in every run.
+     - Open. First trial: setup met at every corner, the bench passes on the patched RTL and gate-level netlists. The picture showed the register block's cells packed at FIRED's centre, fixed in the second trial.
+   * - E2
+     - Repair on new nets only would reopen slew, hold and port skew on the released nets that the ECO touches or reroutes.
+     - high
+     - Only new nets are buffered and only new cells resized. The released nets that take new pins get at most three new flops per clock leaf and eight pins per reset or scan-enable net. Slew, hold and port skew are judged again on the whole top by sign-off and flat timing.
+     - The ECO's whole sign-off run and the project's flat timing on the ECO top.
+     - Open. First trial: electrical and clocks pass on the whole top; hold missed by 19.4 ps on one shift hop into a new flop, whose scan input sat on a released net. Fixed in the second trial, not yet judged. Flat timing not run.
+   * - E3
+     - If the ECO splices the counter in at the reply register while the RTL patch puts it inside the read mux, five release 1.0 registers compute different next states for a read of 0x01C.
+     - medium
+     - The RTL patch keeps every release 1.0 register and adds the COMPLETED registers under their own names, joined to the old reply at the reply register's inputs, as the ECO does in gates.
+     - Sign-off equiv of the ECO netlist against the patched RTL's synthesis, and rtl against the patched RTL.
+     - Pass in the first trial: equiv 6 of 6 and rtl 6 of 6
+   * - E4
+     - With puts flowing, FIRED read first and COMPLETED 2 us later give a difference that wraps to about 2^32.
+     - medium
+     - Software reads COMPLETED first and FIRED after it, as the interface note states.
+     - The patched bench's workload run, which reads the pair in that order during sustained traffic and holds the difference to the puts in flight.
+     - Pass on the patched RTL (bench 16 of 16) and on the gate-level netlists of the first trial (gatesim 24 of 24)

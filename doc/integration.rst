@@ -255,3 +255,30 @@ flow/creeper_tpc/eco.tcl, with flow/creeper_tpc/eco_repair.tcl and the procedure
 - extracts the new routes, repairs slew and capacitance on them, and if that changed a cell strips and routes every net once more. Every route of the ECO is new, and on a scratch copy of run t7 one net's new route (a BUFx10 to 92 loads, 2.7 kOhm of low metal to its far loads) read 321.3 ps at FF against 320. Routing only the nets of the new buffers stopped there with DRT-1231 on the scan-enable pin of an untouched flop, also with the access points computed again by pin_access.
 
 In run t8 the stage repaired 4 slew misses before the route (1 cell resized and 3 buffers), inserted 1,473 hold buffers and the 64 scan-input buffers, and routed every net again. The repair on the new routes added one buffer, and the second full route ended clean. Sign-off read hold +11.5 ps at FF, and flat timing read +41.9 ps on the scan_in paths across the lane boundary in shift at SS. Every ECO netlist must pass the cell-list audit above.
+
+ECO 1 for the chip
+------------------
+
+Release 1.1 adds COMPLETED (0x01C, interface note, section APB registers) as an ECO on release 1.0's final top. What changes for the chip:
+
+- Pins, their order and the outline stay as they are. The [frozen] check of the ECO's sign-off holds pins, pin order, outline and the placement of every released cell, and passed on the first trial. The abstract of release 1.1 should therefore equal release 1.0's; that comparison waits for the 1.1 views.
+- The top core chains 32 to 38 grow by the 70 new flops, which join the chain of the released flop nearest to each. The order is in scan_chains.txt of the ECO's results folder, and the lengths follow from placement. The second trial gave:
+
+==========  =====  ==========
+Chain       1.0    Trial 2
+==========  =====  ==========
+32          786    786
+33          786    817
+34          787    816
+35          786    786
+36          787    788
+37          786    786
+38          787    796
+39          133    133
+==========  =====  ==========
+
+- The timing model changes only at the APB port, whose register block reads the new word. The other arcs come from unchanged paths. The 1.1 Liberty views are not written yet.
+- Power and drop: 70 flops and about 400 other cells on a block of 274 mW. The first trial read sign-off's power and ir checks as passing.
+- The drain rule (interface note, section APB registers) lets the chip's driver wait exactly before a core reset, which the integration rule for core_rst_n (section Reset) needs: a reset with COMPLETED equal to FIRED and ENABLE clear cuts no put.
+
+The first trials are recorded in runs/creeper_tpc_eco1.rst. Neither is signed off, so release 1.0 stays the release to integrate.

@@ -43,16 +43,39 @@ Every figure comes from the closing run: one `make signoff SIGNOFF_ARGS=--record
 
 ## Status
 
-The design is signed off. The closing run gave SIGNOFF PASS for tpc_lane (29 passed) and creeper_tpc (30 passed), and every project row passed: scan shift of all chains, the four-state reset, flat timing in func and shift at both corners, the audit and SLVT share of each final netlist, the residual-loop and same-slot bounds and the latency row. signoff/pending is empty. The release runs that followed, `signoff run --release` on each level on the closing run's databases with the committed views of 40e4eb5, gave SIGNOFF PASS for tpc_lane (30 passed) and creeper_tpc (31 passed).
+Release 1.0 is signed off; release 1.1 (next section) is not. The closing run gave SIGNOFF PASS for tpc_lane (29 passed) and creeper_tpc (30 passed), and every project row passed: scan shift of all chains, the four-state reset, flat timing in func and shift at both corners, the audit and SLVT share of each final netlist, the residual-loop and same-slot bounds and the latency row. signoff/pending is empty. The release runs that followed, `signoff run --release` on each level on the closing run's databases with the committed views of 40e4eb5, gave SIGNOFF PASS for tpc_lane (30 passed) and creeper_tpc (31 passed).
 
 What the closing run changed against t7 (runs/creeper_tpc_signoff_3.rst): the ECO stage puts two buffers ahead of each lane scan input, since the lane's view carries its scan_in hold checks without the OCV on the lane's own clock path (flat timing of t7 had read -8.1 ps there in shift), and it repairs slew again on its own routes, where a full route had left one net at 321.3 ps against 320 on a scratch trial.
 
 Figures worth noting:
 
 - Port skew at the top is 40.2 ps at SS against the limit of 50, just over the 40 ps aimed at. The gap lies in the east strip, whose registers extract about 19 ps ahead of the mean where the global routes put them at it; the tree was not changed.
-- The top carries 10,036 hold buffers, about 6,900 of them in the chains between the inputs and their port registers (5.7 for each west data input). Every input budget counts from the mean clock arrival with no minimum delay, so each port register needs 45 to 60 ps of hold delay at the fast corner (runs/creeper_tpc_signoff_2.rst, section Hold buffers).
+- The top carries 10,036 hold buffers, 5,657 of them in the chains between the inputs and their port registers (4.7 for each west data input, counted on the rebuild t9; the earlier figure of 5.7 counted the port buffers too). Every input budget counts from the mean clock arrival with no minimum delay, so each port register needs 45 to 60 ps of hold delay at the fast corner (runs/creeper_tpc_signoff_2.rst, section Hold buffers).
 
 The requirements' cell counts were estimates. Synthesis of the frozen RTL gives 15,486 cells per lane and 17,224 at the top, 141,112 over the eight lanes and the top (133,735 without buffers and ties), and the placed design holds about 178,000 (32,611 cells at the top and 18,156 in each lane), against the estimate of 212,000. No cell was added to reach a size and no function was cut, and the lane count stays at 8, the top of its 6 to 8 range (doc/spec.rst, section Planned size).
+
+## Release 1.1, in progress
+
+Release 1.1 adds one read-only register, COMPLETED at 0x01C, which counts the puts that have left the east port and written their last residuals, so that a driver can drain the block exactly before a core reset (doc/interface.rst, section APB registers; doc/spec.rst, section ECO 1). It is made as an ECO on release 1.0's final top, the way a block owner changes a design after hand-off:
+
+- The released RTL, bench and flow stay as they are, and `make top` still rebuilds release 1.0. The RTL, bench and model changes are patches in eco/eco1, which `make eco1-src` applies to a copy in build/eco1/src.
+- `make eco1` synthesizes the patched RTL with the released settings (the netlist that equivalence is proved against), builds the ECO's own cells, places them in free sites beside FIRED and along the east strip without moving a released cell, stitches them into the core chains, repairs slew and hold on new nets, routes the touched and neighbouring nets and writes the final database, netlist and merged GDS of the flow variant eco1.
+- signoff/creeper_tpc_eco1.toml judges it with the top's locked limits, a [frozen] table that holds pins, pin order, outline and placement against release 1.0, and the ECO's own targets on cells added, moved and removed and nets rerouted.
+
+Status at this commit, from the first trials on a rebuild of release 1.0 (runs/creeper_tpc_eco1.rst):
+
+| Item | Result |
+|---|---|
+| Patched bench, coverage, mutants (CI) | bench 16 of 16, lines and branches 100%, mutants 28 of 30 and 19 of 20 |
+| Equivalence of the ECO netlist with the patched synthesis, and with the patched RTL | pass (first trial) |
+| [frozen]: pins, pin order, outline, placement | pass (first trial) |
+| Gate-level runs, clocks, electrical, power, static drop | pass (first trial) |
+| Routing and LVS | fail in the first trial: 251 new nets unrouted, 82 router markers; causes fixed, second trial routing at this commit |
+| Hold | fail in the first trial: -19.4 ps at FF on one shift hop into a new flop; fixed, not yet judged |
+| Hand-off views of 1.1, flat timing, scan shift and four-state runs on the ECO top | not run |
+| `make signoff` on a clean checkout and `signoff run --release` | not run |
+
+Release 1.1 is not signed off. Release 1.0 below remains the signed-off release.
 
 ## Release 1.0
 
@@ -101,6 +124,8 @@ The project needs these installed tools:
 | `make top` | Top to GDS, merged with the lane's GDS, with the hold ECO after routing (`make top-eco`) |
 | `make flat-timing` | Flat timing of the top with the eight lane netlists and their SPEF |
 | `make signoff` | Every level to GDS, the hand-off views, then sign-off and the project's own checks, summed up in build/signoff/summary.txt |
+| `make eco1-src`, `make eco1` | The patched copy of ECO 1 in build/eco1/src, and the ECO on the released top's final database (flow variant eco1) |
+| `make eco1-picture` | The routed ECO top with its cells marked |
 | `make handoff` | Hand-off views of both levels into build/handoff: GDS, LEF abstract, Liberty by corner, netlist, SPEF by corner and SDC by mode |
 | `make handoff-check` | Holds the top's Liberty arcs to the routed top timed as at sign-off, by port group (`make test-handoff-check` shows it failing on a wrong model) |
 | `make handoff-views` | Copies the LEF and Liberty of both levels into views/, where sign-off's rebuilt check compares them with a fresh hand-off |
@@ -109,7 +134,7 @@ The project needs these installed tools:
 | `make test-adder` | Exhaustive comparison of the BF16 adder behind mutant survivor 29, with a bad copy that must fail (about 13 minutes) |
 | `python3 model/check_model.py` | Self-check of the reference model |
 
-`make ci` runs the function checks in `signoff` (bench, coverage and mutants at both levels), the model and four-state checks with their bad cases, the lane flow through global placement with its checks, the audit and floorplan checks on their bad cases, and `signoff --early` on both levels.
+`make ci` runs the function checks in `signoff` (bench, coverage and mutants at both levels), the model and four-state checks with their bad cases, the lane flow through global placement with its checks, the audit and floorplan checks on their bad cases, and `signoff --early` on both levels, and the same function checks, model check and early check on the patched copy of ECO 1.
 
 ## Layout of the repository
 
