@@ -203,7 +203,7 @@ The scan ports have a budget of 4 ns in shift, so the tester may drive and sampl
 Hand-off set
 ------------
 
-``make handoff`` builds the hand-off views from the routed results as plain files and never reruns a flow stage. Its input folders can be given on the command line (HANDOFF_TOP_RESULTS, HANDOFF_LANE_RESULTS, HANDOFF_LANE_VIEWS), and a missing input stops it before any view is written.
+``make handoff`` builds the hand-off views from the routed results as plain files and never reruns a flow stage. Its input folders can be given on the command line (HANDOFF_TOP_RESULTS, HANDOFF_ECO1_RESULTS, HANDOFF_LANE_RESULTS, HANDOFF_LANE_VIEWS, HANDOFF_BUMPS), and a missing input stops it before any view is written.
 
 ==========================================  ========================================================================
 File, under build/handoff/creeper_tpc       Content
@@ -213,8 +213,11 @@ creeper_tpc_slow.lib, _typical, _fast       Timing model per corner, func mode, 
 creeper_tpc.gds                             The top merged with the eight lanes, as sign-off judged it
 creeper_tpc.v                               Final netlist
 creeper_tpc_slow.spef, _typical, _fast      Extracted parasitics (one extraction, since ASAP7 has one set of rules)
-creeper_tpc_func.sdc and _shift.sdc         Constraints by mode
+creeper_tpc_func.sdc and _shift.sdc         Constraints by mode, as signed off
+creeper_tpc_func_slow.sdc to _shift_fast    Constraints by mode and corner, with each port budget's clock reference as a number
 ==========================================  ========================================================================
+
+Release 1.1 (ECO 1) is delivered in build/handoff/creeper_tpc_eco1 with the same files, written by the same rules from the eco1 results. Its bump plan is release 1.0's, because the ECO keeps the grid.
 
 build/handoff/tpc_lane holds the same set for the lane (GDS, netlist, SPEF per corner, both SDC files, and the abstract and models that the top was built with). ``make handoff-views`` copies the abstracts and models into views/.
 
@@ -227,7 +230,7 @@ Limits of the timing model
 - A Liberty output has one clock-to-output per edge, that of its latest path. At hold an output can change earlier than the model says, by the spread between its latest and earliest paths at sign-off, so output hold is optimistic by that spread.
 - The func model takes the scan ports' arcs from the shift model, because func bounds those ports by set_max_delay only. scan_en, scan_in and scan_out are therefore usable at shift speed only.
 - The models leave out the driving cells, the derates and the case analysis of the constraints.
-- The delivered SDC sources /opt/signoff/sdc.tcl for at_mean_arrival, which gives the reference of the port budgets. The chip's timing must supply that procedure, or replace each call with the block's mean clock arrival from the Clocks section.
+- The SDC by mode sources /opt/signoff/sdc.tcl for at_mean_arrival, as signed off. The SDC by mode and corner gives the same reference as numbers: the late and early arrival of the clock at the block's reference register, taken from the routed tree at that corner, added to the input budgets and taken from the output budgets. These files read in a plain sta or openroad session, and the clocks must be propagated. ``make handoff-check`` finds every port's setup and hold slack under them within 0.01 ps of the signed-off constraints (on the rebuild t9, the first ECO trial and the lane).
 
 Cell-list audit
 ---------------

@@ -72,7 +72,9 @@ Status at this commit, from the first trials on a rebuild of release 1.0 (runs/c
 | Gate-level runs, clocks, electrical, power, static drop | pass (first trial) |
 | Routing and LVS | fail in the first trial: 251 new nets unrouted, 82 router markers; causes fixed, second trial routing at this commit |
 | Hold | fail in the first trial: -19.4 ps at FF on one shift hop into a new flop; fixed, not yet judged |
-| Hand-off views of 1.1, flat timing, scan shift and four-state runs on the ECO top | not run |
+| Hand-off views of 1.1 | written for the first trial outside the repository; its LEF equals release 1.0's, its Liberty differs slightly; not committed, since the ECO will be routed again |
+| Hand-off SDC by corner, with the port-budget reference as numbers | port slacks within 0.01 ps of the signed-off SDC's in both modes at every corner, on release 1.0 (t9), the first trial and the lane; the shifted-reference case fails as it should |
+| Flat timing, scan shift and four-state runs on the ECO top | not run |
 | `make signoff` on a clean checkout and `signoff run --release` | not run |
 
 Release 1.1 is not signed off. Release 1.0 below remains the signed-off release.
@@ -89,7 +91,9 @@ Release 1.1 is not signed off. Release 1.0 below remains the signed-off release.
 | Liberty, slow, typical and fast | creeper_tpc_*.lib, tpc_lane_*.lib, committed in views/ | `make handoff`, `make handoff-views` |
 | Netlist | creeper_tpc.v, tpc_lane.v, with the hold and ECO cells | `make handoff` |
 | SPEF by corner | creeper_tpc_*.spef, tpc_lane_*.spef | `make handoff` |
-| SDC by mode | *_func.sdc, *_shift.sdc | `make handoff` |
+| SDC by mode | *_func.sdc, *_shift.sdc, as signed off (they source /opt/signoff/sdc.tcl) | `make handoff` |
+| SDC by mode and corner | *_func_slow.sdc to *_shift_fast.sdc, with each port budget's clock reference written as a number | `make handoff` |
+| Constraint check | port slacks under the numeric SDC against the signed-off SDC, every mode, corner and port group, within 0.01 ps | `make handoff-check` (`make test-handoff-sdc` shows it failing on a shifted reference); the SDC by corner and this check came after release 1.0 and were run on its rebuild t9 |
 | Model check | the top's Liberty against the routed top by port group | `make handoff-check` |
 | Cell-list audit | flow/audit/audit_netlist.tcl; reports build/signoff/audit_*.log | `make signoff` (rows audit) |
 
@@ -126,9 +130,9 @@ The project needs these installed tools:
 | `make signoff` | Every level to GDS, the hand-off views, then sign-off and the project's own checks, summed up in build/signoff/summary.txt |
 | `make eco1-src`, `make eco1` | The patched copy of ECO 1 in build/eco1/src, and the ECO on the released top's final database (flow variant eco1) |
 | `make eco1-picture` | The routed ECO top with its cells marked |
-| `make handoff` | Hand-off views of both levels into build/handoff: GDS, LEF abstract, Liberty by corner, netlist, SPEF by corner and SDC by mode |
-| `make handoff-check` | Holds the top's Liberty arcs to the routed top timed as at sign-off, by port group (`make test-handoff-check` shows it failing on a wrong model) |
-| `make handoff-views` | Copies the LEF and Liberty of both levels into views/, where sign-off's rebuilt check compares them with a fresh hand-off |
+| `make handoff` | Hand-off views of release 1.0, release 1.1 and the lane into build/handoff: GDS, LEF abstract, Liberty by corner, netlist, SPEF by corner and SDC by mode and by corner |
+| `make handoff-check` | Holds each release's Liberty arcs to its routed top, and the numeric SDC's port slacks to the signed-off SDC's at every mode and corner (`make test-handoff-check` and `make test-handoff-sdc` show both failing on bad inputs) |
+| `make handoff-views` | Copies the LEF and Liberty of both releases and the lane into views/ |
 | `make analyses` | Residual-loop stage slacks, the west fan-out and east merge, clock insertion by corner, area and power by unit, into build/analysis |
 | `make lane-picture`, `make top-picture`, `make top-ir-map` | Layout pictures and the top's drop map, into runs/; they read the databases as they stand and never start a stage |
 | `make test-adder` | Exhaustive comparison of the BF16 adder behind mutant survivor 29, with a bad copy that must fail (about 13 minutes) |
