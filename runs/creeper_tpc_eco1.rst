@@ -77,7 +77,7 @@ Second trial
 
 The fixed stage ran on t9's database in a scratch copy of the work folder: 295 logic cells, one resize for slew,
 103 hold buffers on new nets, 70 scan-input buffers, 468 new or changed cells, 501 fillers replaced, 4,338 nets
-stripped for the route, and 26 nets without guides (the released top's own count).
+stripped for the route, and 26 nets without guides (the released top's own count). Its route, with up to 20 passes on 8 threads beside a CI run, ended pass 0 with 7,813 markers (the first trial: 4,720) and had not finished when the session ended, so this trial has no result.
 
 Before and after
 ----------------
