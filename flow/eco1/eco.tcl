@@ -138,11 +138,14 @@ set way [expr {$climb + $eop_x - $fired_x}]
 set stages [llength [lsearch -all -glob [lmap inst $flops {$inst getName}] {u_completion.*}]]
 
 # Release 1.0's first trial piled every register on FIRED's centre, and legalization packed them and their gates
-# so tightly that the router left 82 markers there (shorts on M2). The registers are spread over 40 um of the
-# north end, in rows 2 um apart.
+# so tightly that the router left 82 markers there (shorts on M2). With the registers spread in name order, the
+# increment's gates still met at the centre, and eight markers stayed there after 20 passes. The counter and its
+# word now lie in two rows 2 um apart, bit by bit over 64 um of the north end, so that each bit's gates find room
+# between its two registers. The select and read flags sit at the row ends.
 set places [dict create]
-set spread [ord::microns_to_dbu 40.0]
-set register 0
+set spread [ord::microns_to_dbu 64.0]
+set row_step [ord::microns_to_dbu 2.0]
+set flag 0
 foreach inst $flops {
   set name [$inst getName]
   if {[regexp {^u_completion\.stage_q\\\[(\d+)\\\]} $name -> stage]} {
@@ -152,10 +155,12 @@ foreach inst $flops {
     } else {
       dict set places $name [list [expr {$eop_x - ($distance - $climb)}] $fired_y]
     }
+  } elseif {[regexp {^u_registers\.completed_(q|word_q)\\\[(\d+)\\\]} $name -> kind bit]} {
+    set row [expr {$kind eq "q" ? 0 : 1}]
+    dict set places $name [list [expr {$fired_x + $spread * ($bit - 15.5) / 32}] [expr {$fired_y - $row_step * $row}]]
   } else {
-    dict set places $name [list [expr {$fired_x + $spread * (($register % 16) - 7.5) / 16}] \
-      [expr {$fired_y - [ord::microns_to_dbu 2.0] * ($register / 16)}]]
-    incr register
+    dict set places $name [list [expr {$fired_x + $spread * (16.5 + $flag) / 32}] [expr {$fired_y - $row_step / 2}]]
+    incr flag
   }
 }
 
@@ -212,7 +217,7 @@ foreach inst $new_cells {
   $inst setPlacementStatus PLACED
 }
 global_connect
-eco_legalize
+eco1_legalize
 
 # CLOCK, RESET AND SCAN ENABLE
 # The stages take the reset through a port of their own (stage_rst_n), so that synthesis gives them no buffer
@@ -291,7 +296,7 @@ foreach inst $flops {
 }
 eco1_write_chains $::env(RESULTS_DIR)/scan_chains.txt $chains
 global_connect
-eco_legalize
+eco1_legalize
 
 # REPAIR ON THE NEW NETS
 # Every released net is dont_touch while slew, capacitance and hold are repaired, so that only new nets get buffers
@@ -335,7 +340,7 @@ foreach name $touched_names {
 
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose
-eco_legalize
+eco1_legalize
 global_route -end_incremental
 
 foreach name $released_nets {

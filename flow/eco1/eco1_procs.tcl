@@ -135,3 +135,15 @@ proc eco1_write_chains {path chains} {
   }
   close $stream
 }
+
+# LEGALIZE WITH ROOM FOR THE ROUTER
+# Every new or changed cell keeps two free sites on either side, which eases the router's access to the pins of the
+# released cells beside it.
+proc eco1_legalize {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[eco_changed $inst]} {
+      dpl::set_padding_inst $inst 2 2
+    }
+  }
+  eco_legalize
+}
