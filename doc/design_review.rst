@@ -137,7 +137,7 @@ Later cases
 ECO 1 review
 ------------
 
-The plan of ECO 1 was reviewed by one reader who had no part in it and who got the requirements, the plan and the released documents, RTL and flow scripts. The reader worked cases by reading and ran nothing. The status is that of the first trials of the ECO (runs/creeper_tpc_eco1.rst), none of them signed off yet.
+The plan of ECO 1 was reviewed by one reader who had no part in it and who got the requirements, the plan and the released documents, RTL and flow scripts. The reader worked cases by reading and ran nothing. The status is that of the trials of the ECO (runs/creeper_tpc_eco1.rst), none of them signed off yet.
 
 .. list-table::
    :header-rows: 1
@@ -154,19 +154,19 @@ The plan of ECO 1 was reviewed by one reader who had no part in it and who got t
      - high
      - The counter, its word and its select sit beside FIRED. The pulse climbs the east strip through four register stages (tpc_completion), and the count edge moves to E + 5. The specification's floorplan text places the register block at the north end.
      - Sign-off timing of creeper_tpc_eco1 at SS and FF, the picture of the routed ECO top, and the bench's exact model of the count edge and read edge in every run.
-     - Open. First trial: setup met at every corner, the bench passes on the patched RTL and gate-level netlists. The picture showed the register block's cells packed at FIRED's centre, fixed in the second trial.
+     - Open. First trial: setup met at every corner, the bench passes on the patched RTL and gate-level netlists. The picture showed the register block's cells packed at FIRED's centre. Spreading the registers (second trial) and padding (third) still left 8 and 2 router markers at the counter's gates; the fourth trial lays the counter out bit by bit over 64 um and routed clean, with setup +40.0 ps at SS on the flow's extraction.
    * - E2
      - Repair on new nets only would reopen slew, hold and port skew on the released nets that the ECO touches or reroutes.
      - high
      - Only new nets are buffered and only new cells resized. The released nets that take new pins get at most three new flops per clock leaf and eight pins per reset or scan-enable net. Slew, hold and port skew are judged again on the whole top by sign-off and flat timing.
      - The ECO's whole sign-off run and the project's flat timing on the ECO top.
-     - Open. First trial: electrical and clocks pass on the whole top; hold missed by 19.4 ps on one shift hop into a new flop, whose scan input sat on a released net. Fixed in the second trial, not yet judged. Flat timing not run.
+     - Open. First trial: electrical and clocks pass on the whole top; hold missed by 19.4 ps on one shift hop into a new flop, whose scan input sat on a released net. Each new scan input now has its own buffer. The fourth trial's own extraction reads hold +11.6 ps at FF and no slew or capacitance over; its sign-off hold and flat timing are not yet run.
    * - E3
      - If the ECO splices the counter in at the reply register while the RTL patch puts it inside the read mux, five release 1.0 registers compute different next states for a read of 0x01C.
      - medium
      - The RTL patch keeps every release 1.0 register and adds the COMPLETED registers under their own names, joined to the old reply at the reply register's inputs, as the ECO does in gates.
      - Sign-off equiv of the ECO netlist against the patched RTL's synthesis, and rtl against the patched RTL.
-     - Pass in the first trial: equiv 6 of 6 and rtl 6 of 6
+     - Pass in the first trial (equiv 6 of 6, rtl 6 of 6) and equiv 6 of 6 on the fourth
    * - E4
      - With puts flowing, FIRED read first and COMPLETED 2 us later give a difference that wraps to about 2^32.
      - medium

@@ -265,18 +265,18 @@ ECO 1 for the chip
 Release 1.1 adds COMPLETED (0x01C, interface note, section APB registers) as an ECO on release 1.0's final top. What changes for the chip:
 
 - Pins, their order and the outline stay as they are. The [frozen] check of the ECO's sign-off holds pins, pin order, outline and the placement of every released cell, and passed on the first trial. The abstract of release 1.1 should therefore equal release 1.0's; that comparison waits for the 1.1 views.
-- The top core chains 32 to 38 grow by the 70 new flops, which join the chain of the released flop nearest to each. The order is in scan_chains.txt of the ECO's results folder, and the lengths follow from placement. The second trial gave:
+- The top core chains 32 to 38 grow by the 70 new flops, which join the chain of the released flop nearest to each. The order is in scan_chains.txt of the ECO's results folder, and the lengths follow from placement. The fourth trial, the first whose route ended clean, gave:
 
 ==========  =====  ==========
-Chain       1.0    Trial 2
+Chain       1.0    Trial 4
 ==========  =====  ==========
 32          786    786
-33          786    817
-34          787    816
-35          786    786
+33          786    812
+34          787    812
+35          786    788
 36          787    788
-37          786    786
-38          787    796
+37          786    794
+38          787    795
 39          133    133
 ==========  =====  ==========
 
@@ -284,4 +284,4 @@ Chain       1.0    Trial 2
 - Power and drop: 70 flops and about 400 other cells on a block of 274 mW. The first trial read sign-off's power and ir checks as passing.
 - The drain rule (interface note, section APB registers) lets the chip's driver wait exactly before a core reset, which the integration rule for core_rst_n (section Reset) needs: a reset with COMPLETED equal to FIRED and ENABLE clear cuts no put.
 
-The first trials are recorded in runs/creeper_tpc_eco1.rst. Neither is signed off, so release 1.0 stays the release to integrate.
+The trials are recorded in runs/creeper_tpc_eco1.rst. None is signed off yet, so release 1.0 stays the release to integrate.

@@ -1,11 +1,10 @@
-ECO 1 on the released top: first trials
-=======================================
+ECO 1 on the released top: trials
+=================================
 
 ECO 1 adds COMPLETED (0x01C) to release 1.0 as an ECO on the released top's final database (doc/spec.rst, section
-ECO 1). This record covers the session that built it: the rebuild of release 1.0 that gives the ECO its start
-database, the first trial of the ECO stage (``make eco1``) with its sign-off run, and a second trial of the stage
-with the fixes that the first one called for. Neither trial is signed off, and the release run of 1.1 has not been
-made.
+ECO 1). This record covers the rebuild of release 1.0 that gives the ECO its start database and four trials of the ECO
+stage (``make eco1``) on it. The fourth trial's route ended clean. No trial is signed off yet, and the release run
+of 1.1 has not been made.
 
 Start database
 --------------
@@ -75,22 +74,96 @@ Causes and fixes, each committed for the second trial:
 Second trial
 ------------
 
-The fixed stage ran on t9's database in a scratch copy of the work folder: 295 logic cells, one resize for slew,
-103 hold buffers on new nets, 70 scan-input buffers, 468 new or changed cells, 501 fillers replaced, 4,338 nets
-stripped for the route, and 26 nets without guides (the released top's own count). Its route, with up to 20 passes on 8 threads beside a CI run, ended pass 0 with 7,813 markers (the first trial: 4,720) and had not finished when the session ended, so this trial has no result.
+The stage with those fixes, run again in the build folder with ``make eco1`` (8 threads, alone on the machine):
+295 logic cells, one resize for slew, 103 hold buffers and 70 scan-input buffers on new nets, 468 new or changed
+cells, 501 fillers replaced and 4,338 nets listed for the route, of which 3,735 had wires to strip. The ECO stage
+took 10 minutes and the route 2 h 16 min. The router's markers fell quickly at first and then stalled::
+
+    pass        0      1     2     3     4     5 ...    13 ...  19
+    markers  7813   1265   838   377   353   338 ...   104 ...   8
+
+All eight lay within 2 um of (95, 474) um, shorts and spacing on M2 and M3 between new nets and the rails
+(5_eco1_drc.rpt). The cells there show why: 143 new cells had been legalized into a window of 7 by 7 um beside
+FIRED that held 118 released cells, because each gate is seeded at the mean of the cells it connects, and the
+counter's increment ties every bit to its neighbours, so its gates met at the middle of the registers. The
+extraction after the route read setup +39.6 ps at SS and hold +17.3 ps at SS and +11.7 ps at FF.
+
+A round of its own on those markers was tried on that database in a scratch folder: the nets of each marker and of
+the cells within 1 or 0.5 um of it lost their wires and the router ran again. Three attempts (1 um with every net,
+1 um and 0.5 um with nets of at most eight pins) stopped in their first pass with DRT-1231 on the scan enable of a released flop beside the cluster
+(u_desc_table.entry_gen[4].count_q[1], pin SE), whose net had been stripped with them. The round is not in the
+flow.
+
+Third trial
+-----------
+
+New and changed cells keep two free sites on either side while they are legalized. The window held 131 new cells
+in place of 143, and the route ended its 20 passes with two markers at the same place (a short on M2 between
+eco1_049 and eco1_227, and cut spacing on V3 of eco1_056). The run was stopped there.
+
+Fourth trial
+------------
+
+The counter and its word now lie in two rows 2 um apart, bit by bit over 64 um of the north end, with the
+select and read flags at the row ends, and the padding stays. Each bit's gates are then seeded between that bit's
+two registers. The trial ran with the committed scripts in a scratch work folder on the same start database (8
+threads, beside the third trial's route): 295 logic cells, 122 hold buffers and 70 scan-input buffers, 487 new or
+changed cells, 490 fillers replaced, 4,840 nets listed for the route. The ECO stage took 3 minutes and the route
+69 minutes, and it ended clean at its tenth pass::
+
+    pass        0      1     2   ...     6     7     8     9
+    markers  7530   1001   670   ...    15     8     8     0
+
+The check after the route, on the flow's own extraction::
+
+    eco after   slow  setup     40.0 ps (tns       0.0)  hold     18.4 ps (tns       0.0)
+    eco after   fast  setup    253.9 ps (tns       0.0)  hold     11.6 ps (tns       0.0)
+    eco after   slew 0, capacitance 0 pins over the limits
+
+Its databases were copied into the build folder's eco1 variant, and the final report and the merged GDS were made
+there with the flow's own targets (30 minutes). ``make eco1`` has not yet built this trial in the build folder
+itself, so the next ``make eco1`` runs the stage again from release 1.0's database. The picture
+(creeper_tpc_eco1_routed.png, ``make eco1-picture``) is this trial's: the counter's rows at the north end, the
+stages up the east side, and single hold and scan-input buffers in the channels between the lanes beside the core
+chains' flops there.
+
+The core chains grow to these lengths (scan_chains.txt of the trial): 32: 786, 33: 812, 34: 812, 35: 788, 36: 788,
+37: 794, 38: 795, 39: 133 (release 1.0: 786 or 787 each, 39: 133).
 
 Before and after
 ----------------
 
-==================================  ==================  ==========================  ==========================
-Figure                              Release 1.0 (t8)    ECO 1, first trial          ECO 1, second trial
-==================================  ==================  ==========================  ==========================
-Cells added, moved, removed         -                   346, 0, 0 (352 fillers)     468, 0, 0 (501 fillers)
-Nets stripped and rerouted          -                   2,013                       4,338
-Setup, sign-off SS                  +36.8 ps            see report                  not run
-Hold, sign-off                      +11.5 ps FF         -19.4 ps FF (1 hop)         not run
-Router markers                      0                   82                          not run
-==================================  ==================  ==========================  ==========================
+==================================  ==================  ===============  ===============  ===============
+Figure                              Release 1.0 (t8)    First trial      Second trial     Fourth trial
+==================================  ==================  ===============  ===============  ===============
+New or changed cells                -                   346              468              487
+Fillers replaced                    -                   352              501              490
+Nets listed for the route           -                   2,013            4,338            4,840
+Route (8 threads), passes           -                   about 70 min, 8  136 min, 20      69 min, 10
+Router markers                      0                   82               8                0
+Setup SS, flow extraction           +39.8 ps (t9)       -                +39.6 ps         +40.0 ps
+Hold SS and FF, flow extraction     +14.6, +11.5 ps     -                +17.3, +11.7 ps  +18.4, +11.6 ps
+Hold, sign-off                      +11.5 ps FF         -19.4 ps FF      not run          see below
+==================================  ==================  ===============  ===============  ===============
 
-Not done in this session: the second trial's sign-off run, the ECO's hand-off views and their commit, flat timing,
-scan shift and the four-state run on the ECO top, and ``make signoff`` on a clean checkout.
+A sign-off run of part of the configuration on the fourth trial (``signoff run signoff/creeper_tpc_eco1.toml --only
+frozen,goals,routing,parasitics,slack,electrical,lvs,equiv``, build/signoff/creeper_tpc_eco1_t4)::
+
+    PASS  parasitics   3 of 3 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        30 of 30 items passed
+    PASS  frozen       4 of 4 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  routing      6 of 6 items passed
+    ERROR goals        4 of 8 items passed
+    figures: ... setup_slack_ns=0.039621 hold_slack_ns=0.011647
+
+The ECO's four goals passed: cells_added 487 (at most 600), cells_moved 0, cells_removed 0 and nets_rerouted 4,133
+(at most 6,000). The other four goals are the top's bench and die-area figures, which that partial run does not
+measure, hence the error. Setup is +39.6 ps at SS (release 1.0: +36.8 ps on t8) and hold +11.6 ps at FF in both
+modes (release 1.0: +11.5 ps).
+
+Not done yet: ``make eco1`` of the fourth trial's scripts in the build folder, the ECO's whole sign-off run with
+--record, the 1.1 hand-off views and their commit, flat timing, scan shift and the four-state run on the ECO top,
+and ``make signoff`` on a clean checkout with ``signoff run --release`` at the three levels.

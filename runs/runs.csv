@@ -42,3 +42,7 @@ t7,creeper_tpc,lane run 24; clock wires estimated with M5's figures; every long 
 t8,creeper_tpc,lane run 25; the closing run (make signoff on a clean checkout); flow equal to t7 up to routing; ECO with 64 lane scan-input buffers and slew repair on its own routes (margin 20%),sign-off PASS; every project check passes,+36.8 (sign-off SS),0,+11.5 (sign-off FF),0,0,4727.8,creeper_tpc_signoff_3.rst
 26,tpc_lane,none: release 1.0's lane rebuilt on a new machine (make lane) as the start of ECO 1; sign-off figures equal run 25's,sign-off run (rebuilt check needs the hand-off; see creeper_tpc_eco1.rst),+214.6 (sign-off SS),0,+12.0 (sign-off FF),0,0,2685.1,creeper_tpc_eco1.rst
 t9,creeper_tpc,lane run 26; release 1.0's top rebuilt on a new machine (make top) as ECO 1's start database; its ECO stage gave t8's figures (1540 cells; one in the repair round),final database (the ECO's start; the release top's own sign-off run not repeated),+39.8 (flow's extraction SS),0,+11.5 (flow's extraction FF),0,0,4727.8,creeper_tpc_eco1.rst
+eco1-1,creeper_tpc_eco1,first ECO 1 stage on t9 (registers seeded on FIRED; new nets made before incremental global routing),sign-off FAIL: 251 new nets unrouted and 82 router markers (routing; lvs; parasitics); hold -19.4 ps on a shift hop,-,-,-19.4 (sign-off FF),-,82 router markers,-,creeper_tpc_eco1.rst
+eco1-2,creeper_tpc_eco1,ECO 1 on t9 with the first trial's fixes (grt before new cells; own SI buffer per new flop; hold margin 30 ps on new nets; registers spread over 40 um; nets within 2 um stripped; route up to 20 passes),route with 8 markers after 20 passes (2 h 16 min); not signed off,+39.6 (flow's extraction SS),0,+11.7 (flow's extraction FF),-,8 router markers,-,creeper_tpc_eco1.rst
+eco1-3,creeper_tpc_eco1,two free sites beside every new cell,route with 2 markers after 20 passes; stopped,-,-,-,-,2 router markers,-,creeper_tpc_eco1.rst
+eco1-4,creeper_tpc_eco1,counter and word in two rows bit by bit over 64 um (scratch work folder; databases copied to the build's eco1 variant),route clean at pass 9 (69 min); final report and GDS; partial sign-off,+40.0 (flow's extraction SS),0,+11.6 (flow's extraction FF),-,0,-,creeper_tpc_eco1.rst

@@ -62,18 +62,18 @@ Release 1.1 adds one read-only register, COMPLETED at 0x01C, which counts the pu
 - `make eco1` synthesizes the patched RTL with the released settings (the netlist that equivalence is proved against), builds the ECO's own cells, places them in free sites beside FIRED and along the east strip without moving a released cell, stitches them into the core chains, repairs slew and hold on new nets, routes the touched and neighbouring nets and writes the final database, netlist and merged GDS of the flow variant eco1.
 - signoff/creeper_tpc_eco1.toml judges it with the top's locked limits, a [frozen] table that holds pins, pin order, outline and placement against release 1.0, and the ECO's own targets on cells added, moved and removed and nets rerouted.
 
-Status at this commit, from the first trials on a rebuild of release 1.0 (runs/creeper_tpc_eco1.rst):
+Status at this commit, from four trials on a rebuild of release 1.0 (runs/creeper_tpc_eco1.rst):
 
 | Item | Result |
 |---|---|
 | Patched bench, coverage, mutants (CI) | bench 16 of 16, lines and branches 100%, mutants 28 of 30 and 19 of 20 |
-| Equivalence of the ECO netlist with the patched synthesis, and with the patched RTL | pass (first trial) |
-| [frozen]: pins, pin order, outline, placement | pass (first trial) |
+| Equivalence of the ECO netlist with the patched synthesis, and with the patched RTL | equiv passes on the first and fourth trials, rtl on the first |
+| [frozen]: pins, pin order, outline, placement | pass (first and fourth trials) |
 | Gate-level runs, clocks, electrical, power, static drop | pass (first trial) |
-| Routing and LVS | fail in the first trial: 251 new nets unrouted, 82 router markers; causes fixed, second trial routing at this commit |
-| Hold | fail in the first trial: -19.4 ps at FF on one shift hop into a new flop; fixed, not yet judged |
-| Hand-off views of 1.1 | written for the first trial outside the repository; its LEF equals release 1.0's, its Liberty differs slightly; not committed, since the ECO will be routed again |
-| Hand-off SDC by corner, with the port-budget reference as numbers | port slacks within 0.01 ps of the signed-off SDC's in both modes at every corner, on release 1.0 (t9), the first trial and the lane; the shifted-reference case fails as it should |
+| Routing | the first trial left 251 new nets unrouted and 82 markers, the second 8 markers and the third 2, all at the counter's gates beside FIRED; the fourth (the scripts of this commit, run in a scratch folder) routed clean in 69 minutes with the counter laid out bit by bit |
+| Hold and setup | the first trial's sign-off read -19.4 ps at FF on one shift hop into a new flop (fixed); the fourth trial's own extraction reads setup +40.0 ps at SS and hold +18.4 ps at SS and +11.6 ps at FF, no slew or capacitance over; a partial sign-off run on it passed slack (setup +39.6 ps SS, hold +11.6 ps FF), electrical, parasitics, routing, LVS, equiv and [frozen], and the ECO's goals: 487 cells added, none moved or removed, 4,133 nets rerouted |
+| Hand-off views of 1.1 | written for the first trial outside the repository (LEF equal to release 1.0's); not committed, since they must come from a `make eco1` of the final scripts in the build folder |
+| Hand-off SDC by corner, with the port-budget reference as numbers | port slacks within 0.01 ps of the signed-off SDC's in both modes at every corner, on release 1.0 (t9), the first trial and the lane; the shifted-reference case fails as it should. Release 1.0's views written again from t9 equal the committed ones byte for byte |
 | Flat timing, scan shift and four-state runs on the ECO top | not run |
 | `make signoff` on a clean checkout and `signoff run --release` | not run |
 
