@@ -161,7 +161,10 @@ frozen,goals,routing,parasitics,slack,electrical,lvs,equiv``, build/signoff/cree
 
 The ECO's four goals passed: cells_added 487 (at most 600), cells_moved 0, cells_removed 0 and nets_rerouted 4,133
 (at most 6,000). The other four goals are the top's bench and die-area figures, which that partial run does not
-measure, hence the error. Setup is +39.6 ps at SS (release 1.0: +36.8 ps on t8) and hold +11.6 ps at FF in both
+measure, hence the error. A second partial run (build/signoff/creeper_tpc_eco1_t4b) passed placement, grid,
+macros, corners, power, ir, clocks, exceptions, constrained and sdc: power 273.7 mW with the lanes (release 1.0:
+274.0 mW) and static drop 1.81% (release 1.0: 1.83% VDD, 1.81% VSS). Not yet run on this trial: drc, gatesim,
+bench, coverage, mutants, rtl, crossings, structure, rebuilt and record. Setup is +39.6 ps at SS (release 1.0: +36.8 ps on t8) and hold +11.6 ps at FF in both
 modes (release 1.0: +11.5 ps).
 
 Not done yet: ``make eco1`` of the fourth trial's scripts in the build folder, the ECO's whole sign-off run with

@@ -69,7 +69,7 @@ Status at this commit, from four trials on a rebuild of release 1.0 (runs/creepe
 | Patched bench, coverage, mutants (CI) | bench 16 of 16, lines and branches 100%, mutants 28 of 30 and 19 of 20 |
 | Equivalence of the ECO netlist with the patched synthesis, and with the patched RTL | equiv passes on the first and fourth trials, rtl on the first |
 | [frozen]: pins, pin order, outline, placement | pass (first and fourth trials) |
-| Gate-level runs, clocks, electrical, power, static drop | pass (first trial) |
+| Gate-level runs, clocks, electrical, power, static drop | pass in the first trial; clocks, electrical, power (273.7 mW) and static drop (1.81%) pass on the fourth, gate-level runs and DRC not yet run on it |
 | Routing | the first trial left 251 new nets unrouted and 82 markers, the second 8 markers and the third 2, all at the counter's gates beside FIRED; the fourth (the scripts of this commit, run in a scratch folder) routed clean in 69 minutes with the counter laid out bit by bit |
 | Hold and setup | the first trial's sign-off read -19.4 ps at FF on one shift hop into a new flop (fixed); the fourth trial's own extraction reads setup +40.0 ps at SS and hold +18.4 ps at SS and +11.6 ps at FF, no slew or capacitance over; a partial sign-off run on it passed slack (setup +39.6 ps SS, hold +11.6 ps FF), electrical, parasitics, routing, LVS, equiv and [frozen], and the ECO's goals: 487 cells added, none moved or removed, 4,133 nets rerouted |
 | Hand-off views of 1.1 | written for the first trial outside the repository (LEF equal to release 1.0's); not committed, since they must come from a `make eco1` of the final scripts in the build folder |
