@@ -20,6 +20,22 @@ define content_stamp
 	  test "$$hash" = "$$(cat $@ 2>/dev/null)" || echo "$$hash" > $@
 endef
 
+# PATCHED COPIES
+# rtl/, tb/, the model and design.json stay at release 1.0. patched_copy FOLDER,PATCHES copies them into FOLDER/src,
+# applies the patches in order and writes FOLDER/design.json, whose files name the copy.
+SOURCE_COPIED := rtl tb model design.json tests/cases
+
+define patched_copy
+	rm -rf $(1)/src
+	mkdir -p $(1)/src
+	cd $(CREEPER_ROOT) && cp -r --parents $(SOURCE_COPIED) $(1)/src/
+	$(foreach patch,$(2),patch -p1 --no-backup-if-mismatch -d $(1)/src < $(patch);)
+	jq --arg copy $(patsubst $(CREEPER_ROOT)/%,%,$(1))/src/ \
+	  '.files |= map($$copy + .) | .bench.files |= map($$copy + .) | .model = $$copy + .model' \
+	  $(1)/src/design.json > $@.partial
+	mv $@.partial $@
+endef
+
 # RESTRICTED PLATFORM
 PLATFORM_OUT := $(BUILD)/platform/asap7
 PLATFORM_KIT := $(FLOW_HOME)/platforms/asap7

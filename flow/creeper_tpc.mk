@@ -35,9 +35,25 @@ TOP_ORFS_SETTINGS := DESIGN_CONFIG=$(TOP_FLOW)/config.mk WORK_HOME=$(TOP_WORK) N
   LANE_VIEWS=$(TOP_LANE_VIEWS) DONT_USE_CELLS="$(TOP_DONT_USE)"
 TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile $(TOP_ORFS_SETTINGS)
 
+# PATCHED COPY
+# The top is built from release 1.0's sources with the core reset mend of eco/core_reset, in build/top/src. The
+# RTL list is taken when synthesis runs, after the copy is made.
+TOP_PATCHES := $(sort $(wildcard $(CREEPER_ROOT)/eco/core_reset/*.patch))
+TOP_SRC_BUILD := $(BUILD)/top
+TOP_SRC := $(TOP_SRC_BUILD)/src
+
+$(TOP_STAMPS)/src.hash: always
+	$(call content_stamp,$(TOP_PATCHES) $(shell find $(addprefix $(CREEPER_ROOT)/,$(SOURCE_COPIED)) -type f | sort),)
+
+$(TOP_SRC_BUILD)/design.json: $(TOP_STAMPS)/src.hash
+	$(call patched_copy,$(TOP_SRC_BUILD),$(TOP_PATCHES))
+
+.PHONY: top-src
+top-src: $(TOP_SRC_BUILD)/design.json
+
 # INPUTS BY STAGE
-TOP_RTL = $(sort $(filter-out $(wildcard $(addprefix $(CREEPER_ROOT)/rtl/,tpc_lane*.sv tpc_bf16_*.sv \
-  tpc_e4m3_*.sv tpc_sram.sv)),$(wildcard $(CREEPER_ROOT)/rtl/*.sv)))
+TOP_RTL = $(sort $(filter-out $(wildcard $(addprefix $(TOP_SRC)/rtl/,tpc_lane*.sv tpc_bf16_*.sv \
+  tpc_e4m3_*.sv tpc_sram.sv)),$(wildcard $(TOP_SRC)/rtl/*.sv)))
 TOP_SYNTH_INPUTS = $(BUILD)/platform/asap7.hash $(TOP_RTL) $(TOP_WORK)/creeper_tpc_flow.sdc \
   $(CREEPER_ROOT)/flow/common.mk $(TOP_FLOW)/config.mk $(TOP_LANE_FILES)
 TOP_FLOORPLAN_INPUTS = $(TOP_STAMPS)/synth.hash $(addprefix $(TOP_FLOW)/,plan.tcl floorplan.tcl scan.tcl \
@@ -79,11 +95,12 @@ $(TOP_WORK)/creeper_tpc_flow.sdc: $(CREEPER_ROOT)/constraints/creeper_tpc_func.s
 	mv $@.tmp $@
 
 # SYNTHESIS
-$(TOP_STAMPS)/synth.hash: $(PLATFORM_READY) $(TOP_LANE_FILES) $(TOP_WORK)/creeper_tpc_flow.sdc always
+$(TOP_STAMPS)/synth.hash: $(PLATFORM_READY) $(TOP_LANE_FILES) $(TOP_WORK)/creeper_tpc_flow.sdc \
+  $(TOP_SRC_BUILD)/design.json always
 	$(call content_stamp,$(TOP_SYNTH_INPUTS),$(TOP_ORFS_SETTINGS))
 
 $(TOP_RESULTS)/1_synth.odb: $(TOP_STAMPS)/synth.hash
-	$(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	$(TOP_ORFS) TOP_RTL="$(TOP_RTL)" do-yosys-canonicalize do-yosys do-1_synth
 
 # FLOORPLAN, SCAN SWAP, LANES, PINS AND GRID
 $(TOP_STAMPS)/floorplan.hash: $(TOP_RESULTS)/1_synth.odb always

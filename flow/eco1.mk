@@ -7,7 +7,6 @@ ECO1_FLOW := $(CREEPER_ROOT)/flow/eco1
 ECO1_BUILD := $(BUILD)/eco1
 ECO1_SRC := $(ECO1_BUILD)/src
 ECO1_PATCHES := $(sort $(wildcard $(ECO1_DIR)/*.patch))
-ECO1_COPIED := rtl tb model design.json tests/cases
 ECO1_RESULTS := $(TOP_WORK)/results/asap7/creeper_tpc/eco1
 ECO1_LOGS := $(TOP_WORK)/logs/asap7/creeper_tpc/eco1
 ECO1_REPORTS := $(TOP_WORK)/reports/asap7/creeper_tpc/eco1
@@ -15,19 +14,14 @@ ECO1_STAMPS := $(ECO1_BUILD)/stamps
 ECO1_THREADS := 8
 
 # PATCHED COPY
-# The design file of the copy names the patched RTL, bench and model under build/eco1/src. The bench's data and
-# the specification are the project's own, which the ECO does not change.
+# The copy carries the core reset mend of the top's copy, then the patches of eco/eco1. Its design file names the
+# patched RTL, bench and model under build/eco1/src. The bench's data and the specification are the project's own,
+# which the ECO does not change.
 $(ECO1_STAMPS)/src.hash: always
-	$(call content_stamp,$(ECO1_PATCHES) $(shell find $(addprefix $(CREEPER_ROOT)/,$(ECO1_COPIED)) -type f | sort),)
+	$(call content_stamp,$(TOP_PATCHES) $(ECO1_PATCHES) $(shell find $(addprefix $(CREEPER_ROOT)/,$(SOURCE_COPIED)) -type f | sort),)
 
 $(ECO1_BUILD)/design.json: $(ECO1_STAMPS)/src.hash
-	rm -rf $(ECO1_SRC)
-	mkdir -p $(ECO1_SRC)
-	cd $(CREEPER_ROOT) && cp -r --parents $(ECO1_COPIED) $(ECO1_SRC)/
-	$(foreach patch,$(ECO1_PATCHES),patch -p1 --no-backup-if-mismatch -d $(ECO1_SRC) < $(patch);)
-	jq --arg copy build/eco1/src/ '.files |= map($$copy + .) | .bench.files |= map($$copy + .) | .model = $$copy + .model' \
-	  $(ECO1_SRC)/design.json > $@.partial
-	mv $@.partial $@
+	$(call patched_copy,$(ECO1_BUILD),$(TOP_PATCHES) $(ECO1_PATCHES))
 
 .PHONY: eco1-src
 eco1-src: $(ECO1_BUILD)/design.json
