@@ -41,10 +41,12 @@ set_input_delay {*}$core_edge -max 450 [get_ports dma_req_ready]
 set_input_delay {*}$core_edge -min 0 [get_ports dma_req_ready]
 
 # WEST, CORE RESET
-# core_rst_n has no budget of its own. It is bounded to one core period from the pin to the reset register at the
-# west edge, and its hold is left to the NIC's reset tree, which also resets the neighbours.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports core_rst_n]
-set_false_path -hold -from [get_ports core_rst_n]
+# core_rst_n is synchronous to core_clk and has the west input budget. Registers across the die take the pin itself:
+# the reset pipeline and live flag (tpc_reset), the ready registers (tpc_desc_table), the request register
+# (tpc_request_port), the transfer and ready registers (tpc_dispatcher), the valid bit of each dispatch slice and the
+# east port registers (tpc_merger). All of them must see a reset edge at the same core edge.
+set_input_delay {*}$core_edge -max 450 [get_ports core_rst_n]
+set_input_delay {*}$core_edge -min 0 [get_ports core_rst_n]
 
 # EAST, TRANSPORT STREAM
 set east_stream_out [get_ports {tx_valid tx_sop tx_eop tx_data[*] tx_side[*]}]

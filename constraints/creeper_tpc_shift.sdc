@@ -26,22 +26,17 @@ set_load 8 [get_ports {tx_valid tx_sop tx_eop tx_data[*] tx_side[*]}]
 source /opt/signoff/sdc.tcl
 
 # FUNCTIONAL PORTS
-# The DMA, transport, descriptor and event ports carry nothing while the chains shift and have no budget in this
-# mode. They are bounded to one core period so that no path is left open, and their hold is checked in func.
-set functional_in [get_ports {dma_rd_valid dma_rd_data[*] dma_req_ready credit_return desc_valid desc_data[*]
-  evt_valid evt_inc[*]}]
+# The DMA, transport, descriptor and event ports and core_rst_n carry nothing while the chains shift and have no
+# budget in this mode. They are bounded to one core period so that no path is left open, and their hold is checked
+# in func.
+set functional_in [get_ports {core_rst_n dma_rd_valid dma_rd_data[*] dma_req_ready credit_return desc_valid
+  desc_data[*] evt_valid evt_inc[*]}]
 set functional_out [get_ports {dma_rd_ready dma_req_valid dma_req_data[*] tx_valid tx_sop tx_eop tx_data[*]
   tx_side[*] desc_ready evt_ready}]
 set_max_delay 1000 -ignore_clock_latency -from $functional_in
 set_false_path -hold -from $functional_in
 set_max_delay 1000 -ignore_clock_latency -to $functional_out
 set_false_path -hold -to $functional_out
-
-# WEST, CORE RESET
-# core_rst_n has no budget of its own. It is bounded to one core period from the pin to the reset register at the
-# west edge, and its hold is left to the NIC's reset tree, which also resets the neighbours.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports core_rst_n]
-set_false_path -hold -from [get_ports core_rst_n]
 
 # SOUTH, APB
 set apb_edge [at_mean_arrival apb_clk]

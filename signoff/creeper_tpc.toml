@@ -1,5 +1,5 @@
 include = ["signoff/creeper_tpc.limits.toml", "signoff/creeper_tpc_bumps.toml"]
-design = "design.json"
+design = "build/top/design.json"
 
 [files]
 synth = "build/creeper_tpc/results/asap7/creeper_tpc/base/1_2_yosys.v"
@@ -108,12 +108,6 @@ from = ["scan_in"]
 to = ["lane_gen[*].u_lane.scan_in"]
 modes = ["func"]
 reason = "the lanes' chains carry nothing in func mode, where scan_en holds every scan flop on D"
-
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n"]
-modes = ["func"]
-reason = "core_rst_n is synchronous to core_clk at the NIC (integration notes), bounded to one period by set_max_delay"
 
 # CONSTANT OUTPUTS AND UNREAD INPUTS
 # Fields of the read request word that the interface note fixes (Interface of creeper-tpc, section Read request):

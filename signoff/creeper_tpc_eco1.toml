@@ -139,12 +139,6 @@ to = ["lane_gen[*].u_lane.scan_in"]
 modes = ["func"]
 reason = "the lanes' chains carry nothing in func mode, where scan_en holds every scan flop on D"
 
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n"]
-modes = ["func"]
-reason = "core_rst_n is synchronous to core_clk at the NIC (integration notes), bounded to one period by set_max_delay"
-
 # CONSTANT OUTPUTS AND UNREAD INPUTS
 # Fields of the read request word that the interface note fixes (Interface of creeper-tpc, section Read request):
 # the byte address below the page and above it, the length of 4096 bytes, and the top bits.

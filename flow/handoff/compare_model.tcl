@@ -3,6 +3,7 @@ lassign $argv model_file timing_file sdc_file corner
 # PORT GROUPS
 set groups {
   west_data_in dma_rd_*
+  core_reset core_rst_n
   request_out dma_req_*
   east_stream_out tx_*
   credit_return credit_return
