@@ -22,9 +22,10 @@ HANDOFF_LANE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)
   DESIGN_CONFIG=$(LANE_FLOW)/config.mk WORK_HOME=$(HANDOFF_WORK)/orfs NUM_CORES=$(HANDOFF_THREADS)
 
 # RELEASES OF THE TOP
-# Release 1.0 is the signed-off top, and release 1.1 the ECO 1 top made on its final database. The ECO keeps the
-# power grid, so both abstracts take their bumps from the released top's feed points.
-HANDOFF_RELEASES := creeper_tpc creeper_tpc_eco1
+# The top is the one that make builds. The rules for the ECO 1 top made on release 1.0's database (handoff-eco1,
+# handoff-check-eco1) stay, outside handoff and handoff-check. The ECO keeps the power grid, so its abstract takes
+# its bumps from the released top's feed points.
+HANDOFF_RELEASES := creeper_tpc
 HANDOFF_RESULTS_creeper_tpc = $(HANDOFF_TOP_RESULTS)
 HANDOFF_RESULTS_creeper_tpc_eco1 = $(HANDOFF_ECO1_RESULTS)
 HANDOFF_BUMPS ?= $(HANDOFF_TOP_RESULTS)/bumps.toml
@@ -166,7 +167,7 @@ $(HANDOFF_LANE_NUMERIC): $(HANDOFF_LANE)/tpc_lane_%.sdc: $(HANDOFF_WORK)/lane_nu
 # TARGETS
 .PHONY: handoff handoff-lane handoff-views
 handoff-lane: $(HANDOFF_WORK)/lane.copied $(HANDOFF_LANE_NUMERIC)
-handoff: handoff-top handoff-eco1 handoff-lane
+handoff: handoff-top handoff-lane
 
 # COMMITTED VIEWS
 # The abstracts and models are kept in the repository, where sign-off finds them equal to a fresh hand-off. GDS,
@@ -266,7 +267,7 @@ handoff-check-eco1: $(HANDOFF_MODEL_CHECK_creeper_tpc_eco1) $(HANDOFF_SDC_FILES_
 	$(call handoff_check_recipe,creeper_tpc_eco1,model)
 handoff-check-lane: $(HANDOFF_SDC_FILES_tpc_lane)
 	$(call handoff_check_recipe,tpc_lane,)
-handoff-check: handoff-check-top handoff-check-eco1 handoff-check-lane
+handoff-check: handoff-check-top handoff-check-lane
 
 # BAD CASES
 # A fast model that carries the slow clock-to-output, as a session with several corners loaded writes it. The

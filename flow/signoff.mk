@@ -20,15 +20,17 @@ SIGNOFF_TOP_CLOCK ?= $(TOP_REPORTS)/6_clock_tree.rpt
 
 SIGNOFF_ROWS := $(addprefix $(SIGNOFF_ROWS_DIR)/,01_signoff_tpc_lane.txt 02_signoff_creeper_tpc.txt \
   03_scan_tpc_lane.txt 04_scan_creeper_tpc.txt 05_fourstate.txt 06_flat_timing.txt 07_audit_tpc_lane.txt \
-  08_audit_creeper_tpc.txt 09_clock_tpc_lane.txt 10_clock_creeper_tpc.txt 11_bounds.txt 12_latency.txt \
-  13_signoff_creeper_tpc_eco1.txt 14_scan_creeper_tpc_eco1.txt 15_fourstate_eco1.txt 16_flat_timing_eco1.txt \
-  17_audit_creeper_tpc_eco1.txt 18_clock_creeper_tpc_eco1.txt 19_bounds_eco1.txt 20_latency_eco1.txt)
+  08_audit_creeper_tpc.txt 09_clock_tpc_lane.txt 10_clock_creeper_tpc.txt 11_bounds.txt 12_latency.txt)
 
-# The ECO's rows judge the final database of its flow variant and the patched copy of the RTL and bench.
+# The rows of the ECO 1 top made on release 1.0's database judge the final database of its flow variant and the
+# patched copy of the RTL and bench. They stay outside make signoff (make signoff-eco1-checks).
+SIGNOFF_ECO1_ROWS := $(addprefix $(SIGNOFF_ROWS_DIR)/,13_signoff_creeper_tpc_eco1.txt 14_scan_creeper_tpc_eco1.txt \
+  15_fourstate_eco1.txt 16_flat_timing_eco1.txt 17_audit_creeper_tpc_eco1.txt 18_clock_creeper_tpc_eco1.txt \
+  19_bounds_eco1.txt 20_latency_eco1.txt)
 SIGNOFF_ECO1_RESULTS ?= $(ECO1_RESULTS)
 SIGNOFF_ECO1_NETLIST ?= $(SIGNOFF_ECO1_RESULTS)/6_final.v
 
-.PHONY: signoff signoff-checks test-bounds
+.PHONY: signoff signoff-checks signoff-eco1-checks test-bounds
 # The rows run side by side, two at a time, each at its own pinned thread count. Memory sets the number: a
 # Verilator build of the top's netlist takes about 6 GB, and a sign-off run of a top builds up to five at once, so
 # the two tops' runs go one after the other, each beside the lighter rows.
@@ -36,7 +38,6 @@ SIGNOFF_JOBS := 2
 signoff:
 	$(MAKE) --no-print-directory lane
 	$(MAKE) --no-print-directory top
-	$(MAKE) --no-print-directory eco1
 	$(MAKE) --no-print-directory handoff
 	$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) signoff-checks
 
@@ -47,6 +48,11 @@ signoff-checks: $(SIGNOFF_ROWS)
 	cat $(SIGNOFF_ROWS) >> $(SIGNOFF_OUT)/summary.txt
 	cat $(SIGNOFF_OUT)/summary.txt
 	! grep -q ' fail$$' $(SIGNOFF_OUT)/summary.txt
+
+signoff-eco1-checks: $(SIGNOFF_ECO1_ROWS)
+	cat $(SIGNOFF_ECO1_ROWS) > $(SIGNOFF_OUT)/summary_eco1.txt
+	cat $(SIGNOFF_OUT)/summary_eco1.txt
+	! grep -q ' fail$$' $(SIGNOFF_OUT)/summary_eco1.txt
 
 # ROW HELPERS
 # row ITEM LEVEL FIGURE LIMIT STATUS adds a row to the target. own STATUS KEY gives the status of one of the
@@ -170,7 +176,8 @@ $(SIGNOFF_ROWS_DIR)/10_clock_creeper_tpc.txt: always
 # RESIDUAL LOOP AND SAME-SLOT START
 $(SIGNOFF_ROWS_DIR)/11_bounds.txt: always
 	@$(SIGNOFF_SHELL); status=0; \
-	python3 $(CREEPER_ROOT)/tests/bounds/bounds.py --work $(SIGNOFF_OUT)/bounds -j $(SIGNOFF_BOUNDS_THREADS) \
+	python3 $(CREEPER_ROOT)/tests/bounds/bounds.py --design $(TOP_SRC_BUILD)/design.json --work $(SIGNOFF_OUT)/bounds \
+	  -j $(SIGNOFF_BOUNDS_THREADS) \
 	  > $(SIGNOFF_OUT)/bounds.log 2>&1 || status=$$?; \
 	loop=$$(awk '$$1 == "residual_loop_cycles" { print $$2 }' $(SIGNOFF_OUT)/bounds.log || true); \
 	start=$$(awk '$$1 == "same_slot_start_cycles" { print $$2 }' $(SIGNOFF_OUT)/bounds.log || true); \

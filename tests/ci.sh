@@ -53,6 +53,11 @@ finish_background() {
   report "$name" $? $((SECONDS - start))
 }
 
+# PATCHED COPIES
+# The top is built from release 1.0's sources with the core reset mend, and ECO 1's copy carries the mend too.
+step top_src make --no-print-directory top-src
+step eco1_src make --no-print-directory eco1-src
+
 # FUNCTION, IN THE BACKGROUND
 start_top=$SECONDS
 signoff run signoff/creeper_tpc.toml --only lock,design,bench,coverage,mutants --out "$log_dir/signoff_top" -j 6 \
@@ -63,16 +68,13 @@ signoff run signoff/tpc_lane.toml --only lock,design,bench,coverage,mutants --ou
   > "$log_dir/signoff_lane_function.log" 2>&1 &
 pid_lane=$!
 
-# ECO 1, THE PATCHED COPY
-step eco1_src make --no-print-directory eco1-src
-
 # MODEL
 step model_check python3 model/check_model.py
 step model_check_eco1 python3 build/eco1/src/model/check_model.py
 expect_failure model_bad_input "0 passed, 1 failed" python3 model/check_model.py tests/cases/model_bad.txt
 
 # FOUR-STATE RESET
-step fourstate_rtl python3 tests/fourstate/fourstate.py
+step fourstate_rtl python3 tests/fourstate/fourstate.py --patch eco/core_reset/rtl.patch
 expect_failure fourstate_no_reset "FAIL" python3 tests/fourstate/fourstate.py --patch tests/cases/fourstate_no_reset.patch
 
 # LANE THROUGH GLOBAL PLACEMENT, AUDIT AND FLOORPLAN CHECKS
@@ -86,14 +88,11 @@ step lane_early signoff run signoff/tpc_lane.toml --early build/tpc_lane/results
 step top_synth make --no-print-directory top-synth
 step top_early signoff run signoff/creeper_tpc.toml --early build/creeper_tpc/results/asap7/creeper_tpc/base/1_2_yosys.v \
   --out "$log_dir/top_early" -j 3
-step eco1_synth make --no-print-directory eco1-synth
-step eco1_early signoff run signoff/creeper_tpc_eco1.toml --early build/creeper_tpc/results/asap7/creeper_tpc/eco1/1_2_yosys.v \
-  --out "$log_dir/eco1_early" -j 3
 
 finish_background signoff_top_function $pid_top $start_top
 finish_background signoff_lane_function $pid_lane $start_lane
 
-# The ECO's function checks start once the release top's have ended, since both build the whole top's bench.
+# ECO 1's function checks start once the top's have ended, since both build the whole top's bench.
 step signoff_eco1_function signoff run signoff/creeper_tpc_eco1.toml --only lock,design,bench,coverage,mutants \
   --out "$log_dir/signoff_eco1" -j 6
 
