@@ -117,7 +117,7 @@ The currents are the power divided by 0.7 V. The 32 SRAMs take 192 mW of the blo
 Clocks
 ------
 
-core_clk runs at 1.0 GHz and apb_clk at 100 MHz, asynchronous to each other. In shift mode both run at 100 MHz. Both must run while their resets are asserted, because every flop has a synchronous reset.
+core_clk runs at 1.0 GHz and apb_clk at 100 MHz, asynchronous to each other. In shift mode both run at 100 MHz. Both must run while their resets are asserted, because every flop has a synchronous reset. apb_clk may be stopped while no APB access is in progress. The core domain runs on.
 
 Insertion delay from the clock pin, without the OCV derates (top run t9, routed database with the flow's extraction, ``make analyses``):
 
@@ -152,12 +152,15 @@ Each clock domain has its own active-low reset. Either can be asserted alone, an
 Reset       Assertion and release                     Ports during reset
 ==========  ========================================  =============================================================
 core_rst_n  Synchronous to core_clk, any length.      dma_rd_ready, desc_ready and evt_ready low from the first
-            Registered at the west edge and passed    cycle after an edge at which core_rst_n is low, until every
-            on in three stages, all lanes at the      stage has left reset. dma_req_valid and tx_valid low over the
-            same edge.                                same span. APB accesses end with apb_pslverr.
+            Taken by registers across the die and     cycle after an edge at which core_rst_n is low, until every
+            passed on in three stages, all lanes at   stage has left reset. dma_req_valid and tx_valid low over the
+            the same edge.                            same span. APB accesses end with apb_pslverr.
 apb_rst_n   Asynchronous, synchronized inside.        APB accesses are dropped on the APB side. The first access
             Held low at least three apb_clk cycles    after release waits on apb_pready until the APB side has
-            while apb_clk runs.                       left reset.
+            while apb_clk runs. The APB bridge is     left reset.
+            reset with apb_rst_n (the bus's
+            PRESETn), so apb_psel is low while
+            apb_rst_n is low.
 ==========  ========================================  =============================================================
 
 There is no required order between the two resets. At power-up both must be asserted with both clocks running.
@@ -168,19 +171,19 @@ core_rst_n is the NIC's core-domain reset. The same reset must also reset the DM
 - The transport reserves a wire slot for every credit it has returned. After a core reset of the block alone those credits would be lost and never returned.
 - After the reset the transport returns its credits afresh. The block counts credit_return from the first edge at which core_rst_n is high again.
 
-core_rst_n has no budget of its own. It is bounded to one core period from the pin to the reset register, and its hold is left to the NIC's reset tree.
+core_rst_n has the west input budget: 450 ps from the mean clock arrival at the registers, with no minimum delay, so it is timed for setup and hold like every other west input, and the hand-off Liberty gives it both arcs. Several registers take the pin itself, because they must all see a reset edge at the same core edge: the reset pipeline and live flag at the west edge (tpc_reset), the descriptor and event ready registers at the north end (tpc_desc_table), the request register (tpc_request_port), the transfer and ready registers of the dispatcher (tpc_dispatcher), the valid bit of each dispatch slice beside its lane, and the east port registers (tpc_merger). A reset edge that reached some of them one core edge early or late would leave the lanes out of step with the dispatcher, or the credit counter out of step with the transport's first credit.
 
 Rates at the neighbours
 -----------------------
 
 The block takes 64 elements a cycle (one 1,024-bit beat) and sends 512 FP8 bits a cycle when its neighbours hold these rates.
 
-- The DMA engine answers requests in the order taken, with exactly 32 beats of 4,096 bytes from a 4 KB aligned address. Full rate needs one put every 32 cycles. The 18 in-flight entries cover a DMA latency, from request to first beat, of up to 533 cycles, so the required 512 cycles leave 21 to spare.
+- The DMA engine answers requests in the order taken, with exactly 32 beats of 4,096 bytes from a 4 KB aligned address. Full rate needs one put every 32 cycles. The 18 in-flight entries cover a DMA latency D of up to 533 cycles, so the required 512 cycles leave 21 to spare. D counts from the edge at which the DMA engine takes the request to the first cycle in which it offers the request's first beat.
 - Beats are taken on dma_rd_valid and dma_rd_ready. dma_rd_ready is high only while a taken request still has beats to come, so the DMA engine must hold a beat until it is taken and must not wait for dma_rd_ready before presenting it. Idle cycles between beats cost throughput and nothing else.
 - dma_req_ready may be low for any number of cycles.
 - A credit is a wire slot for one whole put of 32 beats. tx_valid has no ready, so the transport must accept every beat in the cycle it is sent. Puts leave in fire order, each opened by tx_sop and closed by tx_eop, and their beats need not be on consecutive cycles.
 - credit_return returns at most one credit a cycle, and at most 64 credits may be outstanding with the block (returned and not yet taken by a fire). The counter holds exactly 64. Full rate needs a credit returned every 32 cycles on average.
-- desc_ready and evt_ready are low during a core reset and for a few cycles after it. A post or an event word must be held until it is taken. Software that needs every put to go out posts a descriptor again only once it has fired (bit 0 of DESC_STATE is clear, or the put's header has reached the transport).
+- desc_ready and evt_ready are low during a core reset and until the edge that the interface note gives (section Ports of creeper_tpc). A post or an event word must be held until it is taken. Software that needs every put to go out posts a descriptor again only once it has fired (bit 0 of DESC_STATE is clear, or the put's header has reached the transport).
 
 Scan
 ----
@@ -282,6 +285,6 @@ Chain       1.0    Trial 4
 
 - The timing model changes only at the APB port, whose register block reads the new word. The other arcs come from unchanged paths. The 1.1 Liberty views are not written yet.
 - Power and drop: 70 flops and about 400 other cells on a block of 274 mW. The first trial read sign-off's power and ir checks as passing.
-- The drain rule (interface note, section APB registers) lets the chip's driver wait exactly before a core reset, which the integration rule for core_rst_n (section Reset) needs: a reset with COMPLETED equal to FIRED and ENABLE clear cuts no put.
+- The drain rule (interface note, section APB registers) lets the chip's driver wait exactly before a core reset, which the integration rule for core_rst_n (section Reset) needs: a reset with COMPLETED equal to FIRED and ENABLE clear cuts no put that has fired. Like every core reset it disarms every descriptor and clears every counter, so descriptors armed at the reset must be posted again, and posts and events taken after the counters were read are lost.
 
 The trials are recorded in runs/creeper_tpc_eco1.rst. None is signed off yet, so release 1.0 stays the release to integrate.

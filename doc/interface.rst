@@ -182,7 +182,7 @@ Ports of creeper_tpc
      - west
      - Chain outputs, numbered as scan_in
 
-dma_rd_ready, desc_ready and evt_ready are low from the first cycle after an edge at which core_rst_n is low, and rise only when every stage behind them has left reset. dma_req_valid and tx_valid are low over the same span. desc_ready and evt_ready are high at all other times. dma_rd_ready is high only while a request has been taken by the DMA engine and not all of its 32 beats have arrived.
+dma_rd_ready, desc_ready and evt_ready are low from the first cycle after an edge at which core_rst_n is low, and rise only when every stage behind them has left reset. desc_ready and evt_ready rise at the third edge after the first edge at which core_rst_n is high again. dma_req_valid and tx_valid are low over the same span. desc_ready and evt_ready are high at all other times. dma_rd_ready is high only while a request has been taken by the DMA engine and not all of its 32 beats have arrived.
 
 In func mode test_mode and scan_en are 0. In shift mode both are 1.
 
@@ -230,12 +230,12 @@ Read request
    * - 95:83
      - Zero
 
-The DMA engine answers requests in the order it takes them, with exactly 32 beats each, and may leave any number of idle cycles between beats.
+dma_req_valid and dma_req_data stay unchanged until the DMA engine takes the request. Only a core reset clears dma_req_valid before that. The DMA engine answers requests in the order it takes them, with exactly 32 beats each, and may leave any number of idle cycles between beats.
 
 Transport stream
 ----------------
 
-A put leaves as 32 beats in the order its read beats arrived, with tx_sop on the first and tx_eop on the last. Beat b carries, in tx_data, the E4M3 codes of elements 64b to 64b+63 of the chunk. Lane i's bytes are bits 64i+63 to 64i, from read data bits 128i+127 to 128i. Beats of one put are not necessarily on consecutive cycles, and puts leave in the order they fired.
+A put leaves as 32 beats in the order its read beats arrived, with tx_sop on the first and tx_eop on the last. tx_sop and tx_eop are low while tx_valid is low. Beat b carries, in tx_data, the E4M3 codes of elements 64b to 64b+63 of the chunk. Lane i's bytes are bits 64i+63 to 64i, from read data bits 128i+127 to 128i. Beats of one put are not necessarily on consecutive cycles, and puts leave in the order they fired.
 
 .. list-table::
    :header-rows: 1
@@ -293,7 +293,7 @@ Every register is held in the core domain and reached through the crossing, so a
      - CTRL
      - RW
      - 0
-     - Bit 0 ENABLE: puts may fire. Other bits read zero.
+     - Bit 0 ENABLE: puts may fire. Other bits read zero and are ignored on write.
    * - 0x008
      - CREDITS
      - RO
@@ -313,7 +313,7 @@ Every register is held in the core domain and reached through the crossing, so a
      - SLOT_CLEAR
      - WO
      - 
-     - Writing 1 to bit s clears slot s's valid bit
+     - Writing 1 to bit s clears slot s's valid bit. Bits 31:16 are ignored.
    * - 0x018
      - FIRED
      - RO
@@ -346,7 +346,7 @@ Release 1.0 has no register at 0x01C, so an access there ends with apb_pslverr h
 
 A put is completed once its last beat has left the east port and the last residual write of that put has been made in every lane. COMPLETED counts the put at the fifth core edge after the edge at which tx_eop rises for its last beat. The last residual write is made at the second edge after that one, so the count never runs ahead of the write.
 
-Software that must know the block is empty, before a core reset, a save of a slot's residuals or a clock stop, clears CTRL.ENABLE and then reads COMPLETED and FIRED in that order until they are equal. Once the write of CTRL has completed no put fires, and with COMPLETED equal to FIRED no put is in the block: no tx_valid follows and no lane writes a residual. A put is in flight from its fire until it is counted, and its request leaves at dma_req_valid at least one edge after the fire. Read in that order, FIRED minus COMPLETED (modulo 2^32) is at least the number of puts in flight at either read and never wraps. Read the other way round, a put that fires and completes between the two reads can make COMPLETED exceed FIRED.
+Software that must know the block is empty, before a core reset or a clock stop, clears CTRL.ENABLE and then reads COMPLETED and FIRED in that order until they are equal. Once the write of CTRL has completed no put fires, and with COMPLETED equal to FIRED no put is in the block: no tx_valid follows and no lane writes a residual. A put is in flight from its fire until it is counted, and its request leaves at dma_req_valid at least one edge after the fire. Read in that order, FIRED minus COMPLETED (modulo 2^32) is at least the number of puts in flight at either read and never wraps. Read the other way round, a put that fires and completes between the two reads can make COMPLETED exceed FIRED.
 
 Requests that meet
 ------------------
@@ -368,6 +368,8 @@ Requests that meet
      - The counter stays at 2^32 - 1.
    * - An APB write of DESC_COUNT(d) and a post or an event for d at one core edge
      - The post is applied first, then the write, then the event adds one to the written value.
+   * - A post or an event for descriptor d and an APB read of d's registers
+     - The word holds the post or event if it was taken at core edge K1 + 2 or earlier, and not if it was taken later (specification, section ECO 1, Read edge).
    * - An APB slot clear and a put's first beat on that slot at one core edge
      - The clear wins: the valid bit is 0 after the edge. The put uses the old valid bit, so the next put on the slot starts from zero residuals.
    * - An APB slot clear and a put's first beat on that slot, order as seen at the pins
@@ -384,8 +386,10 @@ Requests that meet
      - COMPLETED is cleared with FIRED, and a count still on its way for a put whose tx_eop came just before the reset is dropped with it. A put cut off by the reset never sends tx_eop and is never counted.
    * - An APB access while the core domain is in reset
      - It ends with apb_pslverr high, reads zero and writes nothing.
+   * - An APB access while core_clk is stopped
+     - apb_pready stays low until core_clk runs again, then the access completes normally.
    * - An APB access when the core reset starts or ends
-     - Either it completes normally or it ends with apb_pslverr (order free). It is never executed twice, never hangs, and a write that ends with an error may have been done only if a core reset followed it, which clears it again.
+     - Either it completes normally or it ends with apb_pslverr (order free). It is never executed twice, never hangs, and a write that ends with an error may have been done only if a core reset followed it, which clears it again. An access that starts more than two apb_clk cycles after core_rst_n rises completes normally.
    * - An APB reset during an access
      - The access is dropped on the APB side. A write may or may not take effect (order free). The next access after the APB reset completes normally, with extra wait states until the crossing is idle.
    * - An APB access that starts in the first apb_clk cycle after apb_rst_n rises

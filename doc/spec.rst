@@ -62,9 +62,9 @@ Put rules
 
 - A post arms its descriptor and replaces its threshold, slot, page, tag and restart flag. With the clear flag it also sets the counter to zero.
 - An event word adds one to the counter of each descriptor whose bit is set. A counter stays at 2^32 - 1 once there. Posts and events are ordered by the edge at which they are taken. At one edge the post is applied first and the event is counted after it. Software can also set a counter through the DESC_COUNT register, as for a restore of saved state. Such a write is applied after a post and before an event of the same edge.
-- A descriptor is eligible when it is armed, its counter is at or above its threshold (unsigned), the block holds at least one credit, the in-flight queue has a free entry and CTRL.ENABLE is set.
+- A descriptor is eligible when it is armed, its counter is at or above its threshold (unsigned), the block holds at least one credit, the in-flight queue has a free entry, CTRL.ENABLE is set and no core reset is still pending in the descriptor table, scheduler and queue (next section).
 - One eligible descriptor fires a cycle, chosen round-robin starting after the last descriptor that fired. Descriptor 0 has the first turn after reset.
-- Firing disarms the descriptor, takes one credit and writes the whole put (page, slot, tag, descriptor index, restart flag) into the in-flight queue. Firing does not change the counter.
+- Firing disarms the descriptor, takes one credit and writes the whole put (page, slot, tag, descriptor index, restart flag) into the in-flight queue. In the descriptor, firing clears only the armed bit. The counter, threshold, slot and restart flag keep their values.
 - The in-flight queue has 18 entries. An entry is taken at the fire and freed when the put's 32nd beat has been dispatched to the lanes.
 - Requests leave the queue in fire order. The DMA engine answers them in the same order, so beats are matched to puts by order alone.
 - The zero-residual flag of a put is formed when its first beat is dispatched. It is set when the put's restart flag is set or the slot's valid bit is 0. The slot's valid bit is set at the same edge, and an APB slot clear at that edge wins over the set.
@@ -134,7 +134,7 @@ Throughput and queue depth
 
 Eight lanes of eight elements give 64 elements a cycle in, and 64 E4M3 codes (512 bits) a cycle out. The scale bytes of a group need 64 sideband bits once every four beats. Beat 0 of a put carries the header, so the scale bytes of group g go with beat 4g+1.
 
-An in-flight entry turns over from one fire to the next fire that reuses it. With a DMA latency of D cycles from the request to the first beat, the turnaround is about D + 43 cycles:
+An in-flight entry turns over from one fire to the next fire that reuses it. With a DMA latency of D cycles, the turnaround is about D + 43 cycles. D counts from the edge at which the DMA engine takes the request to the first cycle in which it offers the request's first beat. The turnaround is made up of:
 
 - up to 8 cycles from the condition that frees the entry to the new request at the port (Interface of creeper-tpc, section Latency of a fire),
 - D cycles in the DMA engine,
@@ -157,7 +157,7 @@ apb_clk is asynchronous to core_clk. Uncertainty is 30 ps for setup and 8 ps for
 
 The crossing is a four-phase request and acknowledge through tpc_sync2. Its paths are bounded at 1.0 ns of data delay (the limit max_delay_ns), and hold is not checked on them. A reset of either side can then neither replay nor silently lose an access.
 
-Each domain has its own active-low reset. Every flop that needs a reset has a synchronous one, because ASAP7 has no scan flop with an asynchronous reset, so the clock must run during reset. core_rst_n is registered at the west edge and distributed in pipeline stages, all lanes at the same edge. apb_rst_n is synchronized in the apb_clk domain and then used as a synchronous reset.
+Each domain has its own active-low reset. Every flop that needs a reset has a synchronous one, because ASAP7 has no scan flop with an asynchronous reset, so the clock must run during reset. core_rst_n is distributed in pipeline stages, all lanes at the same edge. The registers that must act at the first edge of a reset (the readys, the request, transfer and stream valid bits, and the first stage) take the pin itself, so the pin is timed like any other west input (Integration of creeper-tpc, section Reset). The credit counter runs on the first stage, so that it counts credit_return from the first edge at which core_rst_n is high again, and the descriptor table, scheduler, queues and registers on the third. No put fires while the third stage is low. A put chosen in that cycle would take a fresh credit and then be dropped by the reset, and the credit would be lost. apb_rst_n is synchronized in the apb_clk domain and then used as a synchronous reset.
 
 .. list-table::
    :header-rows: 1
@@ -417,7 +417,7 @@ Fill, tap, end and tie cells are left out (1,960.7 um2 in the lane, 17,408.4 um2
 ECO 1: completion count
 -----------------------
 
-Release 1.0 lets software see when a put fires (FIRED) but not when it has left the block. A driver that wants to reset the core domain, save a slot's residuals or stop the clock cannot tell that the last codes have left the east port and the last residuals have been written. Release 1.1 adds COMPLETED (0x01C, interface note, section APB registers), made as an ECO on the signed-off database of release 1.0.
+Release 1.0 lets software see when a put fires (FIRED) but not when it has left the block. A driver that wants to reset the core domain or stop the clock cannot tell that the last codes have left the east port and the last residuals have been written. Release 1.1 adds COMPLETED (0x01C, interface note, section APB registers), made as an ECO on the signed-off database of release 1.0.
 
 Count edge
 ~~~~~~~~~~
