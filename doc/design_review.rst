@@ -173,3 +173,31 @@ The plan of ECO 1 was reviewed by one reader who had no part in it and who got t
      - Software reads COMPLETED first and FIRED after it, as the interface note states.
      - The patched bench's workload run, which reads the pair in that order during sustained traffic and holds the difference to the puts in flight.
      - Pass on the patched RTL (bench 16 of 16) and on the gate-level netlists of the first trial (gatesim 24 of 24)
+
+Found after release
+-------------------
+
+Two faults of release 1.0 were found after it was signed off, both at the core reset. Neither came from a review of the plan. The mend is a patch on release 1.0's RTL and bench (eco/core_reset), from which make builds the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 24 21 14
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - F1
+     - A core reset of one cycle meets a burst of fires, and the transport returns one credit at the first edge after it. The credit counter leaves reset two edges before the scheduler and queue, so a put still armed in the old state fires on that credit and is then dropped with its credit. CREDITS reads 0 for 1, and a transport that waits for a put before it returns more credits waits for good.
+     - high
+     - No put fires while the units' reset stage (unit_rst_n) is low. R8's run returned its credit when no put was ready to fire, which is why it passed.
+     - test=core_reset, which sweeps the reset over every cycle of a burst of eight fires and reads CREDITS and a new fire after each.
+     - Pass on the mended RTL. On release 1.0's RTL the run fails at offsets 1 to 8.
+   * - F2
+     - core_rst_n was bounded by a one-period set_max_delay with a false hold path, as if it entered one reset register. Registers in six units across the die take the pin itself, and none of them was checked for hold, so a reset edge could reach some of them one core edge early. The hand-off Liberty had no hold arc for the pin.
+     - high
+     - core_rst_n has the west input budget in func (0 to 450 ps from the mean clock arrival), and the flow repairs its hold like every other input.
+     - Sign-off slack of the top in func at SS and FF, and the model check of the hand-off Liberty.
+     - Open (top run t10)

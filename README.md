@@ -8,7 +8,7 @@ The picture is the routed top of run t8, the closing run (`make top-picture`): t
 
 ## Targets and results
 
-Every figure comes from the closing run: one `make signoff SIGNOFF_ARGS=--record` on a clean checkout of commit 2c66538 with an empty build folder (4 h 14 min), which built lane run 25 and top run t8 from synthesis, wrote the hand-off views, and ran both `signoff run`s and the project's own rows (build/signoff/summary.txt). The top's Liberty views, which the run's ECO had changed, were committed from that run's hand-off (40e4eb5) before the top's sign-off row started. Lane run 25 is identical to run 24 (same databases), and t8 to t7 up to routing. Records: runs/creeper_tpc_signoff_3.rst, with runs/tpc_lane_signoff_5.rst for the lane; the drop map is runs/creeper_tpc_ir.png.
+Every figure comes from release 1.0's closing run: one `make signoff SIGNOFF_ARGS=--record` on a clean checkout of commit 2c66538 with an empty build folder (4 h 14 min), which built lane run 25 and top run t8 from synthesis, wrote the hand-off views, and ran both `signoff run`s and the project's own rows (build/signoff/summary.txt). The top's Liberty views, which the run's ECO had changed, were committed from that run's hand-off (40e4eb5) before the top's sign-off row started. Lane run 25 is identical to run 24 (same databases), and t8 to t7 up to routing. Records: runs/creeper_tpc_signoff_3.rst, with runs/tpc_lane_signoff_5.rst for the lane; the drop map is runs/creeper_tpc_ir.png.
 
 | Target (specification) | Limit | Measured | Check |
 |---|---|---|---|
@@ -40,10 +40,31 @@ Every figure comes from the closing run: one `make signoff SIGNOFF_ARGS=--record
 | Utilization | - | lane 66.8%, top 79.5% with the lanes | final databases |
 | Top outline | about 2.5 to 1 | 192.51 x 481.14 um (2.50), lane die 166.32 x 50.76 um | locked goal die_area_um2, both levels |
 | Committed views against the rebuilt ones | equal | equal at both levels | signoff rebuilt |
+| core_rst_n, west input budget with hold (limit added after release) | 0 to 450 ps, setup and hold met | not met by release 1.0: no hold check on the pin; the mended top t10: T10_RST | signoff slack, pending |
 
 ## Status
 
-Release 1.0 is signed off; release 1.1 (next section) is not. The closing run gave SIGNOFF PASS for tpc_lane (29 passed) and creeper_tpc (30 passed), and every project row passed: scan shift of all chains, the four-state reset, flat timing in func and shift at both corners, the audit and SLVT share of each final netlist, the residual-loop and same-slot bounds and the latency row. signoff/pending is empty. The release runs that followed, `signoff run --release` on each level on the closing run's databases with the committed views of 40e4eb5, gave SIGNOFF PASS for tpc_lane (30 passed) and creeper_tpc (31 passed).
+Release 1.0 is signed off against the limits it was released under (closing run below). Two faults of it were found since, both at the core reset (doc/design_review.rst, section Found after release), and make now builds a top with both mended. That top is not signed off yet.
+
+- A core reset of one cycle that meets a burst of fires loses the transport's first credit after the reset, and the block can then stop firing. The credit counter leaves reset two edges before the scheduler, so a put of the old state fires on the fresh credit and the reset then drops both. The mend holds every fire while the units' reset stage is low (eco/core_reset/rtl.patch). The bench's core_reset run now sweeps a one-cycle reset over a burst of eight fires (eco/core_reset/tb.patch). On release 1.0's RTL it fails at offsets 1 to 8 (CREDITS reads 0 where 1 credit was returned), and on the mended RTL it passes.
+- core_rst_n was constrained as an asynchronous input, bounded to one core period with a false hold path, although registers in six units across the die take the pin. The specification's limits now give it the west input budget (0 to 450 ps in func). **Release 1.0 as signed off does not meet this limit.** Its SDC never checked the pin's hold, the hold slack at those registers was never measured on its database, and its Liberty view has no hold arc for core_rst_n. signoff/pending lists the item.
+
+The released RTL and bench stay locked at release 1.0. `make top` builds the top from a copy with the mend (`make top-src`, build/top/src), with core_rst_n timed as a west input (constraints/creeper_tpc_func.sdc, section WEST, CORE RESET), and signoff/creeper_tpc.toml judges that copy and that layout. Its first build is top run t10, on lane run 27 (a rebuild of run 25):
+
+T10_STATUS
+
+CI at this commit runs the function checks on the mended copy: bench 12 of 12 runs (16 items), coverage and mutants pass (28 of 30 and 19 of 20 caught, the same survivors as release 1.0), and `signoff --early` on the top's synthesis passes with the new constraints.
+
+## ECO 1 (COMPLETED), deferred
+
+ECO 1 adds COMPLETED at 0x01C, which counts the puts that have left the east port and written their last residuals (doc/interface.rst, section APB registers; doc/spec.rst, section ECO 1). It was made as an ECO on release 1.0's final database, and its fourth trial routed clean, with setup +39.6 ps at SS and hold +11.6 ps at FF in a partial sign-off run (runs/creeper_tpc_eco1.rst). It is not signed off, and the work on it stops while the core reset faults are mended.
+
+- Its patched copy (`make eco1-src`, eco/eco1 applied after eco/core_reset) carries the mend, and CI runs its bench, coverage and mutants.
+- Its layout scripts (flow/eco1, `make eco1`, `make eco1-picture`, `make handoff-eco1`, `make signoff-eco1-checks`) were written for release 1.0's database, which make no longer builds. They stay in the tree, outside `make signoff`, `make handoff` and CI, and run as recorded at commit 9577f7f.
+
+## Release 1.0, closing run
+
+The closing run gave SIGNOFF PASS for tpc_lane (29 passed) and creeper_tpc (30 passed), and every project row passed: scan shift of all chains, the four-state reset, flat timing in func and shift at both corners, the audit and SLVT share of each final netlist, the residual-loop and same-slot bounds and the latency row. signoff/pending is empty. The release runs that followed, `signoff run --release` on each level on the closing run's databases with the committed views of 40e4eb5, gave SIGNOFF PASS for tpc_lane (30 passed) and creeper_tpc (31 passed).
 
 What the closing run changed against t7 (runs/creeper_tpc_signoff_3.rst): the ECO stage puts two buffers ahead of each lane scan input, since the lane's view carries its scan_in hold checks without the OCV on the lane's own clock path (flat timing of t7 had read -8.1 ps there in shift), and it repairs slew again on its own routes, where a full route had left one net at 321.3 ps against 320 on a scratch trial.
 
@@ -53,31 +74,6 @@ Figures worth noting:
 - The top carries 10,036 hold buffers, 5,657 of them in the chains between the inputs and their port registers (4.7 for each west data input, counted on the rebuild t9; the earlier figure of 5.7 counted the port buffers too). Every input budget counts from the mean clock arrival with no minimum delay, so each port register needs 45 to 60 ps of hold delay at the fast corner (runs/creeper_tpc_signoff_2.rst, section Hold buffers).
 
 The requirements' cell counts were estimates. Synthesis of the frozen RTL gives 15,486 cells per lane and 17,224 at the top, 141,112 over the eight lanes and the top (133,735 without buffers and ties), and the placed design holds about 178,000 (32,611 cells at the top and 18,156 in each lane), against the estimate of 212,000. No cell was added to reach a size and no function was cut, and the lane count stays at 8, the top of its 6 to 8 range (doc/spec.rst, section Planned size).
-
-## Release 1.1, in progress
-
-Release 1.1 adds one read-only register, COMPLETED at 0x01C, which counts the puts that have left the east port and written their last residuals, so that a driver can drain the block exactly before a core reset (doc/interface.rst, section APB registers; doc/spec.rst, section ECO 1). It is made as an ECO on release 1.0's final top, the way a block owner changes a design after hand-off:
-
-- The released RTL, bench and flow stay as they are, and `make top` still rebuilds release 1.0. The RTL, bench and model changes are patches in eco/eco1, which `make eco1-src` applies to a copy in build/eco1/src.
-- `make eco1` synthesizes the patched RTL with the released settings (the netlist that equivalence is proved against), builds the ECO's own cells, places them in free sites beside FIRED and along the east strip without moving a released cell, stitches them into the core chains, repairs slew and hold on new nets, routes the touched and neighbouring nets and writes the final database, netlist and merged GDS of the flow variant eco1.
-- signoff/creeper_tpc_eco1.toml judges it with the top's locked limits, a [frozen] table that holds pins, pin order, outline and placement against release 1.0, and the ECO's own targets on cells added, moved and removed and nets rerouted.
-
-Status at this commit, from four trials on a rebuild of release 1.0 (runs/creeper_tpc_eco1.rst):
-
-| Item | Result |
-|---|---|
-| Patched bench, coverage, mutants (CI) | bench 16 of 16, lines and branches 100%, mutants 28 of 30 and 19 of 20 |
-| Equivalence of the ECO netlist with the patched synthesis, and with the patched RTL | equiv passes on the first and fourth trials, rtl on the first |
-| [frozen]: pins, pin order, outline, placement | pass (first and fourth trials) |
-| Gate-level runs, clocks, electrical, power, static drop | pass in the first trial; clocks, electrical, power (273.7 mW) and static drop (1.81%) pass on the fourth, gate-level runs and DRC not yet run on it |
-| Routing | the first trial left 251 new nets unrouted and 82 markers, the second 8 markers and the third 2, all at the counter's gates beside FIRED; the fourth (the scripts of this commit, run in a scratch folder) routed clean in 69 minutes with the counter laid out bit by bit |
-| Hold and setup | the first trial's sign-off read -19.4 ps at FF on one shift hop into a new flop (fixed); the fourth trial's own extraction reads setup +40.0 ps at SS and hold +18.4 ps at SS and +11.6 ps at FF, no slew or capacitance over; a partial sign-off run on it passed slack (setup +39.6 ps SS, hold +11.6 ps FF), electrical, parasitics, routing, LVS, equiv and [frozen], and the ECO's goals: 487 cells added, none moved or removed, 4,133 nets rerouted |
-| Hand-off views of 1.1 | written for the first trial outside the repository (LEF equal to release 1.0's); not committed, since they must come from a `make eco1` of the final scripts in the build folder |
-| Hand-off SDC by corner, with the port-budget reference as numbers | port slacks within 0.01 ps of the signed-off SDC's in both modes at every corner, on release 1.0 (t9), the first trial and the lane; the shifted-reference case fails as it should. Release 1.0's views written again from t9 equal the committed ones byte for byte |
-| Flat timing, scan shift and four-state runs on the ECO top | not run |
-| `make signoff` on a clean checkout and `signoff run --release` | not run |
-
-Release 1.1 is not signed off. Release 1.0 below remains the signed-off release.
 
 ## Release 1.0
 
@@ -97,7 +93,7 @@ Release 1.1 is not signed off. Release 1.0 below remains the signed-off release.
 | Model check | the top's Liberty against the routed top by port group | `make handoff-check` |
 | Cell-list audit | flow/audit/audit_netlist.tcl; reports build/signoff/audit_*.log | `make signoff` (rows audit) |
 
-- Known limitations: port skew at the top is 40.2 ps at SS (limit 50), just over the 40 ps aimed at, from the east strip's routed clock; the top carries 10,036 hold buffers because the input budgets have no minimum delay; the lane's timing view carries no OCV on the lane's own clock path for its scan_in hold checks, so the top's ECO buffers those inputs and only flat timing judges them; 2 of the top's 30 mutants survive (sign-off's mutants check passes, 85% bar), and survivor 29 rests on the exhaustive adder comparison of `make test-adder`. The integration notes (doc/integration.rst) give the outline, pins, power, clocks, resets, scan and the ECO procedure.
+- Known limitations: core_rst_n was constrained with a one-period bound and a false hold path, so its hold was never checked and the Liberty views give it no hold arc, which the limits added after release do not allow (Status above); port skew at the top is 40.2 ps at SS (limit 50), just over the 40 ps aimed at, from the east strip's routed clock; the top carries 10,036 hold buffers because the input budgets have no minimum delay; the lane's timing view carries no OCV on the lane's own clock path for its scan_in hold checks, so the top's ECO buffers those inputs and only flat timing judges them; 2 of the top's 30 mutants survive (sign-off's mutants check passes, 85% bar), and survivor 29 rests on the exhaustive adder comparison of `make test-adder`. The integration notes (doc/integration.rst) give the outline, pins, power, clocks, resets, scan and the ECO procedure.
 
 ## RTL freeze
 
@@ -128,17 +124,17 @@ The project needs these installed tools:
 | `make top` | Top to GDS, merged with the lane's GDS, with the hold ECO after routing (`make top-eco`) |
 | `make flat-timing` | Flat timing of the top with the eight lane netlists and their SPEF |
 | `make signoff` | Every level to GDS, the hand-off views, then sign-off and the project's own checks, summed up in build/signoff/summary.txt |
-| `make eco1-src`, `make eco1` | The patched copy of ECO 1 in build/eco1/src, and the ECO on the released top's final database (flow variant eco1) |
-| `make eco1-picture` | The routed ECO top with its cells marked |
-| `make handoff` | Hand-off views of release 1.0, release 1.1 and the lane into build/handoff: GDS, LEF abstract, Liberty by corner, netlist, SPEF by corner and SDC by mode and by corner |
-| `make handoff-check` | Holds each release's Liberty arcs to its routed top, and the numeric SDC's port slacks to the signed-off SDC's at every mode and corner (`make test-handoff-check` and `make test-handoff-sdc` show both failing on bad inputs) |
-| `make handoff-views` | Copies the LEF and Liberty of both releases and the lane into views/ |
+| `make top-src`, `make eco1-src` | The copies that make builds from: release 1.0's sources with the core reset mend (build/top/src), and ECO 1's copy with the mend and its own patches (build/eco1/src) |
+| `make eco1`, `make eco1-picture` | ECO 1 on release 1.0's final database and its picture (run at commit 9577f7f; outside make signoff and CI) |
+| `make handoff` | Hand-off views of the top and the lane into build/handoff: GDS, LEF abstract, Liberty by corner, netlist, SPEF by corner and SDC by mode and by corner |
+| `make handoff-check` | Holds the top's Liberty arcs to its routed top, and the numeric SDC's port slacks to the signed-off SDC's at every mode and corner (`make test-handoff-check` and `make test-handoff-sdc` show both failing on bad inputs) |
+| `make handoff-views` | Copies the LEF and Liberty of the top and the lane into views/ |
 | `make analyses` | Residual-loop stage slacks, the west fan-out and east merge, clock insertion by corner, area and power by unit, into build/analysis |
 | `make lane-picture`, `make top-picture`, `make top-ir-map` | Layout pictures and the top's drop map, into runs/; they read the databases as they stand and never start a stage |
 | `make test-adder` | Exhaustive comparison of the BF16 adder behind mutant survivor 29, with a bad copy that must fail (about 13 minutes) |
 | `python3 model/check_model.py` | Self-check of the reference model |
 
-`make ci` runs the function checks in `signoff` (bench, coverage and mutants at both levels), the model and four-state checks with their bad cases, the lane flow through global placement with its checks, the audit and floorplan checks on their bad cases, and `signoff --early` on both levels, and the same function checks, model check and early check on the patched copy of ECO 1.
+`make ci` runs the function checks in `signoff` (bench, coverage and mutants at both levels), the model and four-state checks with their bad cases, the lane flow through global placement with its checks, the audit and floorplan checks on their bad cases, and `signoff --early` on both levels, and the same function checks and model check on the patched copy of ECO 1. The top's checks run on its mended copy.
 
 ## Layout of the repository
 
