@@ -1,0 +1,87 @@
+creeper_tpc core reset mend: lane run 27 and top run t10
+========================================================
+
+Two faults of release 1.0 sit at the core reset. A one-cycle reset that meets a burst of fires loses the transport's first credit after it, and core_rst_n was constrained as an asynchronous input, so its hold was never checked. Both are mended in the sources that make builds the top from, and t10 is the first layout of them. This record gives the cause, the bench evidence, the constraint change and how far t10 got.
+
+Lost credit after a one-cycle reset
+-----------------------------------
+
+The credit counter (tpc_credit_counter) runs on the first stage of the reset pipeline, so that it counts credit_return from the first edge at which core_rst_n is high again. The descriptor table, scheduler, queues and registers run on the third stage, unit_rst_n. With core_rst_n low at edge k only, the counter is cleared at k+1 and adds the transport's first credit at k+2, while the units are cleared at k+3. In the cycle between k+2 and k+3 the scheduler still sees the old state (a descriptor armed and reached, ENABLE set, a free queue entry) and now a credit, so it fires. At k+3 the reset clears the put and its queue entry, and the credit is gone with it.
+
+The mend (eco/core_reset/rtl.patch) adds unit_rst_n to the scheduler's resources, so no put fires while the units' reset stage is low. The other units that leave reset early were read for the same fault: the request register, the dispatcher's ready, the merger's stream registers and the ready outputs all wait for live, which rises at the edge at which the units are cleared, so none of them takes anything from a unit still in reset.
+
+The bench's core_reset run now ends with a sweep (eco/core_reset/tb.patch): eight descriptors armed with threshold 1 and one event word that completes them all, a one-cycle reset at every offset from the event's edge to one edge after the last request, one credit returned at the first edge after the reset, then CREDITS, FIRED and QUEUE read and a new post that must fire and leave. One case returns 64 credits and a two-cycle reset is the control. A run of its own would have made 13 bench runs, over the design check's limit of 12, so the sweep joins the core_reset run.
+
+On release 1.0's RTL (bench build in a scratch folder, error limit raised to see every case)::
+
+    reset_fire: event at edge 237, requests at event edge + 5 to + 12
+    reset_fire: reset of 1 edge(s) at event edge + 0, 1 credit(s) returned: CREDITS read 1, put sent
+    reset_fire: reset of 1 edge(s) at event edge + 1, 1 credit(s) returned: CREDITS read 0, no put fired
+    ...
+    reset_fire: reset of 1 edge(s) at event edge + 8, 1 credit(s) returned: CREDITS read 0, no put fired
+    reset_fire: reset of 1 edge(s) at event edge + 9, 1 credit(s) returned: CREDITS read 1, put sent
+    reset_fire: reset of 1 edge(s) at event edge + 4, 64 credit(s) returned: CREDITS read 63, put sent
+    reset_fire: reset of 2 edge(s) at event edge + 4, 1 credit(s) returned: CREDITS read 1, put sent
+
+With the bench's own limit of 20 errors the run stops during the case at offset 7, and its first error is ``ERROR edge 32413 (32413.6 ns): CREDITS after a 1-edge core reset at event edge + 1: expected 1, read 0``. With the mend every case reads ``CREDITS read 1, put sent`` (64 in the 64-credit case) and the run passes. CI's function checks on the mended copy pass: bench 16 of 16 items, coverage, and mutants 28 of 30 and 19 of 20, with the survivors of release 1.0. ECO 1's copy, which applies its patches after the mend, passes the same sweep.
+
+Weaknesses of the sweep: the fire edges are bracketed by the request edges and not seen at the pins, the 64-credit and two-cycle cases run at one offset only, no reset of three or more cycles falls inside a burst, and the credit comes only at the first edge after the reset.
+
+core_rst_n as a west input
+--------------------------
+
+Release 1.0's SDC bounded core_rst_n by ``set_max_delay 1000 -ignore_clock_latency`` with ``set_false_path -hold``, on the reasoning that one reset register at the west edge takes the pin. In the RTL the pin is taken by tpc_reset (stage1 and live_q), tpc_desc_table (the two ready registers), tpc_request_port (valid_q and taken_q), tpc_dispatcher (take_q and ready_q), the valid bit of each of the eight dispatch slices and tpc_merger (valid_q, sop_q, eop_q). The limits now give the pin the west budget in func, and the func SDC times it from the mean clock arrival with a maximum of 450 ps and a minimum of 0. In shift it joins the other functional inputs, bounded to one period. The crossing entry for it is gone.
+
+``signoff run --early`` on t10's synthesis passes sdc, constrained and exceptions with the new SDC, and no longer notes core_rst_n as timed by a bound alone. The same run with release 1.0's SDC against the new limits passed too, with the note ``timed by set_max_delay alone, with no port budget: apb_rst_n, core_rst_n``, so the early run does not show release 1.0's miss. Release 1.0's hold slack on the pin was not measured: this machine holds no database of release 1.0, and a rebuild was not run beside t10.
+
+At t10's clock tree stage (estimated wires, slow corner, the flow's SDC) the pin's worst paths read::
+
+    u_merger.tx_eop$_SDFF_PP0_/D    setup slack  30.54 (MET)
+    lane_gen[3].u_dispatch_slice/lane_valid$_SDFF_PP0_/D    hold slack 40.94 (MET)
+
+The setup path runs from the west pin through four buffers to the east strip, where the merger's registers are clocked 82 ps ahead of the mean arrival (470 ps against 552).
+
+Runs
+----
+
+Lane run 27 is ``make lane`` on this machine, the same flow and RTL as run 25. Top run t10 is ``make top`` on the mended copy with the new SDC, on lane run 27's views.
+
+Lane run 27 ran ``signoff run signoff/tpc_lane.toml`` with 29 checks passing and rebuilt failing, because the run came before any hand-off (``error run: rebuilt.built: there is no file build/handoff/tpc_lane/tpc_lane.lef``). After ``make handoff-lane``, ``--only rebuilt`` passed 4 of 4: the lane's views equal the committed ones. Its figures repeat run 25's: setup +214.6 ps at SS, hold +12.0 ps at FF, 32.373 mW, and the record check passed.
+
+t10 ran on this machine at five threads, and twelve for detailed routing, partly beside CI:
+
+=====================  ============  ==========================================================
+Stage                  Wall time     Result
+=====================  ============  ==========================================================
+Synthesis              0.8 min       the mended top RTL
+Floorplan              1.4 min
+Placement              10 min
+Clock tree and repair  5.3 min       setup +18.7 ps, hold +5.7 ps (the flow's margins)
+Global route           12.4 min      setup +26.5 ps, hold +9.9 ps, no overflow
+Detailed route         1 h 57 min    0 violations after 6 passes (8,557 after the first)
+Hold ECO               not ended     1,273 new cells; cut by the session's end
+=====================  ============  ==========================================================
+
+The detailed route took 1 h 57 min against t8's 49 minutes on the closing run's machine, on the same flow and about the same design. This machine runs the flow about twice as slowly, as a repeat of ``make signoff`` had already shown on another machine of this kind.
+
+The ECO stage's own extraction of the routed top reads, before its repair::
+
+    eco before  slow  setup      3.1 ps (tns       0.0)  hold     15.6 ps (tns       0.0)
+    eco before  fast  setup    205.5 ps (tns       0.0)  hold    -15.2 ps (tns     -15.6)
+    eco: 64 delay buffers ahead of the lanes' scan inputs
+    eco: 1273 new cells, 2493 nets touched, 32325 nets to route again
+
+The worst setup path at SS is u_inflight_queue.head_q[1] to head_tag[21] (+3.1 ps), through two buffers of fanout 55 and 75, and not a core_rst_n path. t8's ECO ended at setup +39.8 ps at SS in the same extraction (runs/creeper_tpc_signoff_3.rst), and its figure before the ECO was not recorded, so how t10's +3.1 ps compares before the hold buffers go in is not known. The scheduler's extra AND lies on the fire path, not on this one. With the func SDC and the same extraction, core_rst_n reads setup +65.8 ps at SS (u_merger.tx_eop) and hold +22.9 ps at FF (lane 3's dispatch slice valid).
+
+To give release 1.0 a figure for the new budget, its top was built again to global route from the sources of 9577f7f (t11, in a scratch checkout with lane run 27's views), and both tops were timed there with the present func SDC and placement-estimated parasitics:
+
+=====================  ==============================  ==============================
+core_rst_n             t11 (release 1.0 rebuilt)       t10 (mended)
+=====================  ==============================  ==============================
+Setup at SS            -75.6 ps (u_merger.tx_sop)       +58.1 ps (u_merger.tx_eop)
+Hold at FF             -1.9 ps (lane 4's slice valid)   +14.1 ps (lane 3's slice valid)
+=====================  ==============================  ==============================
+
+The setup miss follows from the old bound: set_max_delay 1000 -ignore_clock_latency gave the wire a whole period from the pin, where the budget leaves 550 ps less the clock's arrival at the east strip. These figures are estimates at global route, not sign-off's, and release 1.0's own database was not timed.
+
+Not run: t10's hold ECO to its end, its final report and GDS, the hand-off views, sign-off of creeper_tpc, and the project's rows (flat timing, scan shift, four-state, audit, bounds and latency) on t10. They are the next work, from the routed database that the build folder holds.

@@ -40,20 +40,28 @@ Every figure comes from release 1.0's closing run: one `make signoff SIGNOFF_ARG
 | Utilization | - | lane 66.8%, top 79.5% with the lanes | final databases |
 | Top outline | about 2.5 to 1 | 192.51 x 481.14 um (2.50), lane die 166.32 x 50.76 um | locked goal die_area_um2, both levels |
 | Committed views against the rebuilt ones | equal | equal at both levels | signoff rebuilt |
-| core_rst_n, west input budget with hold (limit added after release) | 0 to 450 ps, setup and hold met | not met by release 1.0: no hold check on the pin; the mended top t10: T10_RST | signoff slack, pending |
+| core_rst_n, west input budget with hold (limit added after release) | 0 to 450 ps, setup and hold met | not met by release 1.0: no hold check on the pin; release 1.0 rebuilt to global route (t11) reads setup -75.6 ps at SS and hold -1.9 ps at FF, estimated; the mended top t10 after routing reads +65.8 ps and +22.9 ps in the flow's extraction | signoff slack, pending |
 
 ## Status
 
 Release 1.0 is signed off against the limits it was released under (closing run below). Two faults of it were found since, both at the core reset (doc/design_review.rst, section Found after release), and make now builds a top with both mended. That top is not signed off yet.
 
 - A core reset of one cycle that meets a burst of fires loses the transport's first credit after the reset, and the block can then stop firing. The credit counter leaves reset two edges before the scheduler, so a put of the old state fires on the fresh credit and the reset then drops both. The mend holds every fire while the units' reset stage is low (eco/core_reset/rtl.patch). The bench's core_reset run now sweeps a one-cycle reset over a burst of eight fires (eco/core_reset/tb.patch). On release 1.0's RTL it fails at offsets 1 to 8 (CREDITS reads 0 where 1 credit was returned), and on the mended RTL it passes.
-- core_rst_n was constrained as an asynchronous input, bounded to one core period with a false hold path, although registers in six units across the die take the pin. The specification's limits now give it the west input budget (0 to 450 ps in func). **Release 1.0 as signed off does not meet this limit.** Its SDC never checked the pin's hold, the hold slack at those registers was never measured on its database, and its Liberty view has no hold arc for core_rst_n. signoff/pending lists the item.
+- core_rst_n was constrained as an asynchronous input, bounded to one core period with a false hold path, although registers in six units across the die take the pin. The specification's limits now give it the west input budget (0 to 450 ps in func). **Release 1.0 as signed off does not meet this limit.** Its SDC never checked the pin's hold nor held the pin to a budget, and its Liberty view has no hold arc for core_rst_n. signoff/pending lists the item with its figure.
 
 The released RTL and bench stay locked at release 1.0. `make top` builds the top from a copy with the mend (`make top-src`, build/top/src), with core_rst_n timed as a west input (constraints/creeper_tpc_func.sdc, section WEST, CORE RESET), and signoff/creeper_tpc.toml judges that copy and that layout. Its first build is top run t10, on lane run 27 (a rebuild of run 25):
 
-T10_STATUS
+| Item | Result at this commit (runs/creeper_tpc_core_reset.rst) |
+|---|---|
+| Bench, coverage, mutants on the mended copy (CI) | pass: bench 16 of 16 items, lines 702 of 702 and branches 257 of 257, mutants 28 of 30 and 19 of 20 |
+| Lane run 27 (`make lane`, a rebuild of run 25) | 29 checks pass in `signoff run`; rebuilt, run after `make handoff-lane`, passes (views equal the committed ones); figures equal run 25's |
+| t10 through detailed routing | clean route (0 violations); the flow's extraction reads setup +3.1 ps at SS and hold -15.2 ps at FF before the hold ECO, and core_rst_n setup +65.8 ps at SS and hold +22.9 ps at FF |
+| t10's hold ECO, final report, GDS, hand-off views | not ended: the stage was cut by the end of the session (this machine ran the top's detailed route in 1 h 57 min, against 49 minutes for t8) |
+| Sign-off of t10, flat timing, scan shift, four-state, audit, bounds and latency rows, `make signoff`, `signoff run --release` | not run |
 
-CI at this commit runs the function checks on the mended copy: bench 12 of 12 runs (16 items), coverage and mutants pass (28 of 30 and 19 of 20 caught, the same survivors as release 1.0), and `signoff --early` on the top's synthesis passes with the new constraints.
+signoff/pending holds one row of the project's own (core_rst_n_budget) with release 1.0's figure: rebuilt to global route and timed with the present constraints, its core_rst_n reads setup -75.6 ps at SS and hold -1.9 ps at FF (estimates).
+
+CI at this commit also runs `signoff --early` on the top's synthesis, which passes with the new constraints. The mutants that survive on the mended copy are release 1.0's.
 
 ## ECO 1 (COMPLETED), deferred
 
@@ -64,7 +72,7 @@ ECO 1 adds COMPLETED at 0x01C, which counts the puts that have left the east por
 
 ## Release 1.0, closing run
 
-The closing run gave SIGNOFF PASS for tpc_lane (29 passed) and creeper_tpc (30 passed), and every project row passed: scan shift of all chains, the four-state reset, flat timing in func and shift at both corners, the audit and SLVT share of each final netlist, the residual-loop and same-slot bounds and the latency row. signoff/pending is empty. The release runs that followed, `signoff run --release` on each level on the closing run's databases with the committed views of 40e4eb5, gave SIGNOFF PASS for tpc_lane (30 passed) and creeper_tpc (31 passed).
+The closing run gave SIGNOFF PASS for tpc_lane (29 passed) and creeper_tpc (30 passed), and every project row passed: scan shift of all chains, the four-state reset, flat timing in func and shift at both corners, the audit and SLVT share of each final netlist, the residual-loop and same-slot bounds and the latency row. signoff/pending was empty then. The release runs that followed, `signoff run --release` on each level on the closing run's databases with the committed views of 40e4eb5, gave SIGNOFF PASS for tpc_lane (30 passed) and creeper_tpc (31 passed).
 
 What the closing run changed against t7 (runs/creeper_tpc_signoff_3.rst): the ECO stage puts two buffers ahead of each lane scan input, since the lane's view carries its scan_in hold checks without the OCV on the lane's own clock path (flat timing of t7 had read -8.1 ps there in shift), and it repairs slew again on its own routes, where a full route had left one net at 321.3 ps against 320 on a scratch trial.
 
