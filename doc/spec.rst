@@ -62,7 +62,7 @@ Put rules
 
 - A post arms its descriptor and replaces its threshold, slot, page, tag and restart flag. With the clear flag it also sets the counter to zero.
 - An event word adds one to the counter of each descriptor whose bit is set. A counter stays at 2^32 - 1 once there. Posts and events are ordered by the edge at which they are taken. At one edge the post is applied first and the event is counted after it. Software can also set a counter through the DESC_COUNT register, as for a restore of saved state. Such a write is applied after a post and before an event of the same edge.
-- A descriptor is eligible when it is armed, its counter is at or above its threshold (unsigned), the block holds at least one credit, the in-flight queue has a free entry, CTRL.ENABLE is set and no core reset is still pending in the descriptor table, scheduler and queue (next section).
+- A descriptor is eligible when it is armed, its counter is at or above its threshold (unsigned), the block holds at least one credit, the in-flight queue has a free entry, CTRL.ENABLE is set and no core reset is still pending in the descriptor table, scheduler and queue (section Clocks, resets and modes).
 - One eligible descriptor fires a cycle, chosen round-robin starting after the last descriptor that fired. Descriptor 0 has the first turn after reset.
 - Firing disarms the descriptor, takes one credit and writes the whole put (page, slot, tag, descriptor index, restart flag) into the in-flight queue. In the descriptor, firing clears only the armed bit. The counter, threshold, slot and restart flag keep their values.
 - The in-flight queue has 18 entries. An entry is taken at the fire and freed when the put's 32nd beat has been dispatched to the lanes.
