@@ -150,8 +150,14 @@ TOP_ECO_SETTINGS := NUM_CORES=$(TOP_ROUTE_THREADS) KEEP_VARS=1 POST_DENSITY_FILL
 $(TOP_STAMPS)/eco.hash: $(TOP_RESULTS)/5_route.odb always
 	$(call content_stamp,$(TOP_ECO_INPUTS),$(TOP_ORFS_SETTINGS) $(TOP_ECO_SETTINGS))
 
-$(TOP_RESULTS)/6_1_fill.odb: $(TOP_STAMPS)/eco.hash
+# The final stage's first step writes 6_1_fill.odb before the hook runs, so a stage cut short would leave a
+# database that looks done. The stage's own marker is written last, and the database counts as made only with it.
+$(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.hash
+	rm -f $@ $(TOP_RESULTS)/6_1_fill.odb
 	$(TOP_ORFS) $(TOP_ECO_SETTINGS) do-6_1_fill
+	cp $< $@
+
+$(TOP_RESULTS)/6_1_fill.odb: $(TOP_STAMPS)/eco.done ;
 
 # FINAL REPORT
 $(TOP_STAMPS)/final.hash: $(TOP_RESULTS)/6_1_fill.odb always
