@@ -59,7 +59,7 @@ Placement              10 min
 Clock tree and repair  5.3 min       setup +18.7 ps, hold +5.7 ps (the flow's margins)
 Global route           12.4 min      setup +26.5 ps, hold +9.9 ps, no overflow
 Detailed route         1 h 57 min    0 violations after 6 passes (8,557 after the first)
-Hold ECO               not ended     1,273 new cells; cut by the session's end
+Hold ECO               stopped       1,273 new cells; stopped in its first whole route
 =====================  ============  ==========================================================
 
 The detailed route took 1 h 57 min against t8's 49 minutes on the closing run's machine, on the same flow and about the same design. This machine runs the flow about twice as slowly, as a repeat of ``make signoff`` had already shown on another machine of this kind.
@@ -83,5 +83,7 @@ Hold at FF             -1.9 ps (lane 4's slice valid)   +14.1 ps (lane 3's slice
 =====================  ==============================  ==============================
 
 The setup miss follows from the old bound: set_max_delay 1000 -ignore_clock_latency gave the wire a whole period from the pin, where the budget leaves 550 ps less the clock's arrival at the east strip. These figures are estimates at global route, not sign-off's, and release 1.0's own database was not timed.
+
+The ECO stage was stopped by hand after 18 minutes, in pass 0 of its first whole route (4,467 violations at 60%), because its two whole routes would have run past the session. The final stage's first step had already copied the routed database to 6_1_fill.odb, which make would have taken as the ECO's result; make deleted it when the stage was stopped, and the stage now writes a marker of its own last (stamps/eco.done).
 
 Not run: t10's hold ECO to its end, its final report and GDS, the hand-off views, sign-off of creeper_tpc, and the project's rows (flat timing, scan shift, four-state, audit, bounds and latency) on t10. They are the next work, from the routed database that the build folder holds.

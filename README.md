@@ -56,7 +56,7 @@ The released RTL and bench stay locked at release 1.0. `make top` builds the top
 | Bench, coverage, mutants on the mended copy (CI) | pass: bench 16 of 16 items, lines 702 of 702 and branches 257 of 257, mutants 28 of 30 and 19 of 20 |
 | Lane run 27 (`make lane`, a rebuild of run 25) | 29 checks pass in `signoff run`; rebuilt, run after `make handoff-lane`, passes (views equal the committed ones); figures equal run 25's |
 | t10 through detailed routing | clean route (0 violations); the flow's extraction reads setup +3.1 ps at SS and hold -15.2 ps at FF before the hold ECO, and core_rst_n setup +65.8 ps at SS and hold +22.9 ps at FF |
-| t10's hold ECO, final report, GDS, hand-off views | not ended: the stage was cut by the end of the session (this machine ran the top's detailed route in 1 h 57 min, against 49 minutes for t8) |
+| t10's hold ECO, final report, GDS, hand-off views | not ended: the ECO stage was stopped after 18 minutes, in its first whole route, since its two whole routes would have run past the session (this machine ran the top's detailed route in 1 h 57 min, against 49 minutes for t8). The build folder keeps t10's routed database, from which `make top` starts the ECO again |
 | Sign-off of t10, flat timing, scan shift, four-state, audit, bounds and latency rows, `make signoff`, `signoff run --release` | not run |
 
 signoff/pending holds one row of the project's own (core_rst_n_budget) with release 1.0's figure: rebuilt to global route and timed with the present constraints, its core_rst_n reads setup -75.6 ps at SS and hold -1.9 ps at FF (estimates).
