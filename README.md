@@ -150,6 +150,7 @@ The project needs these installed tools:
 |---|---|
 | rtl/ | SystemVerilog, one module per file |
 | tb/ | Self-checking testbench and behavioral models of the SRAM and clock gate |
+| eco/ | Patches on release 1.0's RTL, bench, model and design file: the core reset mend (eco/core_reset), from which make builds the top, and ECO 1 (eco/eco1) |
 | model/ | Bit-exact reference model and the generator of tests/cases/numeric_* |
 | constraints/ | SDC by level and mode |
 | flow/ | ORFS settings and hooks by level, cell list, audit, scan and checks |
