@@ -64,7 +64,8 @@ TOP_CTS_INPUTS = $(TOP_STAMPS)/place.hash $(addprefix $(TOP_FLOW)/,cts_lanes.tcl
 TOP_GRT_INPUTS = $(TOP_STAMPS)/cts.hash $(addprefix $(TOP_FLOW)/,fastroute.tcl global_route.tcl clock.tcl)
 TOP_ROUTE_INPUTS = $(TOP_STAMPS)/grt.hash $(TOP_FLOW)/route.tcl
 TOP_ECO_INPUTS = $(TOP_STAMPS)/route.hash $(addprefix $(TOP_FLOW)/,eco.tcl eco_procs.tcl eco_repair.tcl extract.tcl rename.tcl fastroute.tcl)
-TOP_FINAL_INPUTS = $(TOP_STAMPS)/eco.hash $(addprefix $(TOP_FLOW)/,rename.tcl final_report.tcl clock.tcl)
+TOP_FINAL_INPUTS = $(TOP_STAMPS)/eco.hash $(addprefix $(TOP_FLOW)/,rename.tcl final_pre.tcl setup_swap.tcl eco_procs.tcl \
+  extract.tcl final_report.tcl clock.tcl)
 
 # LANE VIEWS FROM THE PLACED LANE
 # Each corner is written in a session of its own, because with both loaded the fast view takes the slow
@@ -159,12 +160,16 @@ $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.hash
 
 $(TOP_RESULTS)/6_1_fill.odb: $(TOP_STAMPS)/eco.done ;
 
-# FINAL REPORT
+# SETUP SWAP AND FINAL REPORT
+# Before the final database is written, cells on the paths still under the setup target are swapped to SLVT of
+# the same size, unless that takes a hold path through them under the hold floor (final_pre.tcl). Both are in ps
+# at the flow's extraction, which read setup about 3 ps better than sign-off on t8.
+TOP_FINAL_SETTINGS := PRE_FINAL_REPORT_TCL=$(TOP_FLOW)/final_pre.tcl SETUP_SWAP_TARGET=15 SETUP_SWAP_HOLD=15
 $(TOP_STAMPS)/final.hash: $(TOP_RESULTS)/6_1_fill.odb always
-	$(call content_stamp,$(TOP_FINAL_INPUTS),$(TOP_ORFS_SETTINGS))
+	$(call content_stamp,$(TOP_FINAL_INPUTS),$(TOP_ORFS_SETTINGS) $(TOP_FINAL_SETTINGS))
 
 $(TOP_RESULTS)/6_final.odb: $(TOP_STAMPS)/final.hash
-	$(TOP_ORFS) PRE_FINAL_REPORT_TCL=$(TOP_FLOW)/rename.tcl do-6_1_fill.sdc do-6_final.sdc do-6_report elapsed
+	$(TOP_ORFS) $(TOP_FINAL_SETTINGS) do-6_1_fill.sdc do-6_final.sdc do-6_report elapsed
 
 # GDS
 # The stamp also holds the lane's GDS, so the top is streamed again once the lane's exists or changes.
