@@ -262,6 +262,8 @@ flow/creeper_tpc/eco.tcl, with flow/creeper_tpc/eco_repair.tcl and the procedure
 
 In run t8 the stage repaired 4 slew misses before the route (1 cell resized and 3 buffers), inserted 1,473 hold buffers and the 64 scan-input buffers, and routed every net again. The repair on the new routes added one buffer, and the second full route ended clean. Sign-off read hold +11.5 ps at FF, and flat timing read +41.9 ps on the scan_in paths across the lane boundary in shift at SS. Every ECO netlist must pass the cell-list audit above.
 
+Setup misses left after the routed ECO are mended without touching a route (flow/creeper_tpc/final_pre.tcl and setup_swap.tcl, in ``make top-final``). On the ECO's own extraction, every endpoint under +15 ps at SS has the combinational cells of its worst path swapped to the SLVT cell of the same size, starting at the endpoint and with single-load cells first, until it reaches +15 ps. A swap is undone if it takes the worst hold path through the cell below 15 ps at either corner. Vt flavours of one ASAP7 cell share their outline and pins, so the swap needs only a new GDS. The list of swaps is written to eco/setup_swaps.txt in the results folder.
+
 ECO 1 for the chip
 ------------------
 

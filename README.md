@@ -129,7 +129,7 @@ The project needs these installed tools:
 | `make platform` | Writes the restricted copy of the ASAP7 platform under build/ |
 | `make lane-place` | Lane from RTL through detailed placement |
 | `make top-place` | Top through detailed placement, with the lane's views |
-| `make top` | Top to GDS, merged with the lane's GDS, with the hold ECO after routing (`make top-eco`) |
+| `make top` | Top to GDS, merged with the lane's GDS, with the hold ECO after routing (`make top-eco`) and the setup swap to SLVT ahead of the final database (`make top-final`) |
 | `make flat-timing` | Flat timing of the top with the eight lane netlists and their SPEF |
 | `make signoff` | Every level to GDS, the hand-off views, then sign-off and the project's own checks, summed up in build/signoff/summary.txt |
 | `make top-src`, `make eco1-src` | The copies that make builds from: release 1.0's sources with the core reset mend (build/top/src), and ECO 1's copy with the mend and its own patches (build/eco1/src) |
