@@ -59,7 +59,10 @@ Placement              10 min
 Clock tree and repair  5.3 min       setup +18.7 ps, hold +5.7 ps (the flow's margins)
 Global route           12.4 min      setup +26.5 ps, hold +9.9 ps, no overflow
 Detailed route         1 h 57 min    0 violations after 6 passes (8,557 after the first)
-Hold ECO               stopped       1,273 new cells; stopped in its first whole route
+Hold ECO, first try    stopped       1,273 new cells; stopped by hand in its first whole route
+Hold ECO               2 h 59 min    1,273 new cells, two whole routes (82 min for the second), 0 violations
+Setup swap, final      5.8 min       4 cells to SLVT; setup +16.3 ps at SS, hold +11.3 ps at FF
+GDS                    0.3 min
 =====================  ============  ==========================================================
 
 The detailed route took 1 h 57 min against t8's 49 minutes on the closing run's machine, on the same flow and about the same design. This machine runs the flow about twice as slowly, as a repeat of ``make signoff`` had already shown on another machine of this kind.
@@ -86,4 +89,31 @@ The setup miss follows from the old bound: set_max_delay 1000 -ignore_clock_late
 
 The ECO stage was stopped by hand after 18 minutes, in pass 0 of its first whole route (4,467 violations at 60%), because its two whole routes would have run past the session. The final stage's first step had already copied the routed database to 6_1_fill.odb, which make would have taken as the ECO's result; make deleted it when the stage was stopped, and the stage now writes a marker of its own last (stamps/eco.done).
 
-Not run: t10's hold ECO to its end, its final report and GDS, the hand-off views, sign-off of creeper_tpc, and the project's rows (flat timing, scan shift, four-state, audit, bounds and latency) on t10. They are the next work, from the routed database that the build folder holds.
+Hold ECO and setup swap
+-----------------------
+
+The next session ran ``make top`` again, which started the ECO stage from t10's routed database. Its own extraction read, after each round::
+
+    eco routed  slow  setup     -1.0 ps (tns      -1.0)  hold     27.9 ps (tns       0.0)
+    eco routed  fast  setup    201.0 ps (tns       0.0)  hold     11.0 ps (tns       0.0)
+    eco repair: 4 new cells, 8 nets touched, 34791 nets to route again
+    eco after   slow  setup     -3.7 ps (tns      -3.7)  hold     28.2 ps (tns       0.0)
+    eco after   fast  setup    206.9 ps (tns       0.0)  hold     11.3 ps (tns       0.0)
+
+The hold buffers cost the head path its last 4 to 7 ps. Only three endpoints lay under +28 ps at SS, all in u_inflight_queue.head_tag, and all start at head_q[1], the read index, which reaches the eighteen entries' tag fields through four buffers of fanout 55, 75, 76 and 49 (about 370 ps of the path). The path then runs through six RVT cells and a hold buffer. A third whole route for a resize would have taken another 80 minutes, so the last misses are mended without touching a route: final_pre.tcl, ahead of the final database, swaps combinational cells on every path under +15 ps at SS to the SLVT cell of the same size, nearest the endpoint and single-load cells first, and undoes a swap that takes the worst hold path through the cell below 15 ps (setup_swap.tcl). On the database of the ECO's first round it swapped 4 cells and read +19.7 ps, hold unchanged. On the ECO's result::
+
+    setup swap: 4 cells to SLVT, 0 refused for hold
+    setup swap: slow setup -3.7 -> 16.3 ps, fast hold 11.3 -> 11.3 ps
+
+The four are three hold buffers (BUFx2) and one AO32x1, each with a single load, on the paths to head_tag[20], [21] and [29]. The final report, which times the route stage's written constraints rather than budgets from the extracted mean arrival, reads setup +9.9 ps at SS (dma_req_ready to u_request_port.page_q) and hold +7.1 ps at FF (u_merger.tx_data[290] to its port), both on port paths.
+
+=================================  =============  =============
+t10, flow's extraction             Setup at SS    Hold at FF
+=================================  =============  =============
+Detailed route, before the ECO     +3.1 ps        -15.2 ps
+ECO, first whole route             -1.0 ps        +11.0 ps
+ECO, second whole route            -3.7 ps        +11.3 ps
+Setup swap                         +16.3 ps       +11.3 ps
+=================================  =============  =============
+
+Project rows on t10 with lane run 27: flat timing passes (func and shift at both corners; setup +16.3 ps at SS, hold +11.3 ps at FF; the lanes' own paths and the boundary paths as before), scan shift of all 40 chains of the top and 4 of the lane, the four-state reset, the audit (top SLVT 2.7%, lane 11.5%, no removed master), and the bounds (13 and 1 cycles). The hand-off's Liberty views now carry a hold arc for core_rst_n at every corner, and the LEF is unchanged.
