@@ -2,19 +2,19 @@ name,figure,value
 creeper_tpc,bench_in_elements_per_cycle,64
 creeper_tpc,bench_latency_cycles,19
 creeper_tpc,bench_out_fp8_bits_per_cycle,512
-creeper_tpc,cell_area_um2,4727.84
+creeper_tpc,cell_area_um2,4757.54
 creeper_tpc,core_area_um2,91173.8
 creeper_tpc,die_area_um2,92624.3
-creeper_tpc,excepted_endpoints,4268
-creeper_tpc,exceptions,28
-creeper_tpc,hold_slack_ns,0.011485
+creeper_tpc,excepted_endpoints,4210
+creeper_tpc,exceptions,24
+creeper_tpc,hold_slack_ns,0.011319
 creeper_tpc,max_delays_ns,1
 creeper_tpc,period_ns,1
-creeper_tpc,power_mw,273.967
-creeper_tpc,setup_slack_ns,0.036826
-creeper_tpc,synth_cells,17224
+creeper_tpc,power_mw,273.464
+creeper_tpc,setup_slack_ns,0.016302
+creeper_tpc,synth_cells,17536
 creeper_tpc,timed_endpoints,26286
-creeper_tpc,wire_length_um,239000
+creeper_tpc,wire_length_um,240620
 tpc_lane,bench_in_elements_per_cycle,64
 tpc_lane,bench_latency_cycles,19
 tpc_lane,bench_out_fp8_bits_per_cycle,512
