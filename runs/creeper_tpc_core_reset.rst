@@ -117,3 +117,25 @@ Setup swap                         +16.3 ps       +11.3 ps
 =================================  =============  =============
 
 Project rows on t10 with lane run 27: flat timing passes (func and shift at both corners; setup +16.3 ps at SS, hold +11.3 ps at FF; the lanes' own paths and the boundary paths as before), scan shift of all 40 chains of the top and 4 of the lane, the four-state reset, the audit (top SLVT 2.7%, lane 11.5%, no removed master), and the bounds (13 and 1 cycles). The hand-off's Liberty views now carry a hold arc for core_rst_n at every corner, and the LEF is unchanged.
+
+Sign-off of t10
+---------------
+
+``signoff run signoff/tpc_lane.toml`` on lane run 27, after the hand-off, gave SIGNOFF PASS (30 passed). With the views of t10 committed from ``make handoff-views`` (a4c383c), ``signoff run signoff/creeper_tpc.toml --record`` gave::
+
+    FAIL  clocks       15 of 16 items passed, 1868 s
+            fail port_skew/func/SS/core_clk: 0.055877 ns (at most 0.05), u_merger.tx_data[51]$_DFF_P_/CLK at 0.4517, mean 0.5076; 81 of 1811 port registers over
+    SIGNOFF FAIL creeper_tpc (not signed off): 29 passed; failed: clocks; not applicable: frozen, antenna, faults, record
+
+Every other check passed, among them slack (setup +16.3 ps at SS on u_inflight_queue.head_q[1] to head_tag[29], hold +11.3 ps at FF on apb_pwdata[28]), electrical, ir (1.84% VDD, 1.81% VSS), drc (75 minutes), lvs, rebuilt and levels. core_rst_n reads setup +63.5 ps at SS (u_merger.tx_eop) and hold +20.4 ps at FF (lane 3's slice valid). ``make handoff-check`` passed: the model check at slow, typical and fast (the core_reset group within its limits at each) and the numeric SDC's port slacks in all twelve cases.
+
+=============================  ==============  ==============  ==============
+Port skew, core_clk, func      SS              TT              FF
+=============================  ==============  ==============  ==============
+t8 (release 1.0)               40.2 ps         27.7 ps         25.2 ps
+t10                            55.9 ps         42.8 ps         37.5 ps
+=============================  ==============  ==============  ==============
+
+The 81 registers over the limit are the merger's east port registers, on the leaves of the east register tree (top_clk_east_4), at 452 to 465 ps against a mean of 507.6 ps over the 5,507 core_clk registers. No late register is over. t10's tree came out of the same scripts as t8's, and the hold ECO routed every net twice, clock nets included. The skew was not mended in this run. A trial that swaps the east tree's upper buffers to RVT, to clock those registers later without touching a route, was started on a scratch copy and had not given a figure when the work stopped. The miss stands in signoff/pending.
+
+Not run: ``make signoff`` on a clean checkout, ``signoff run --release`` on either level for this top, and ECO 1 on the new top.

@@ -46,6 +46,6 @@ eco1-1,creeper_tpc_eco1,first ECO 1 stage on t9 (registers seeded on FIRED; new 
 eco1-2,creeper_tpc_eco1,ECO 1 on t9 with the first trial's fixes (grt before new cells; own SI buffer per new flop; hold margin 30 ps on new nets; registers spread over 40 um; nets within 2 um stripped; route up to 20 passes),route with 8 markers after 20 passes (2 h 16 min); not signed off,+39.6 (flow's extraction SS),0,+11.7 (flow's extraction FF),-,8 router markers,-,creeper_tpc_eco1.rst
 eco1-3,creeper_tpc_eco1,two free sites beside every new cell,route with 2 markers after 20 passes; stopped,-,-,-,-,2 router markers,-,creeper_tpc_eco1.rst
 eco1-4,creeper_tpc_eco1,counter and word in two rows bit by bit over 64 um (scratch work folder; databases copied to the build's eco1 variant),route clean at pass 9 (69 min); final report and GDS; partial sign-off,+40.0 (flow's extraction SS),0,+11.6 (flow's extraction FF),-,0,-,creeper_tpc_eco1.rst
-27,tpc_lane,make lane on a new machine (same flow and RTL as run 25),sign-off: 29 passed and rebuilt passed in a run of its own after make handoff-lane (the whole run had no hand-off yet),+214.6 (sign-off SS),0,+12.0 (sign-off FF),0,0,2685.1,creeper_tpc_core_reset.rst
-t10,creeper_tpc,release 1.0 RTL with the core reset mend; core_rst_n timed as a west input (0 to 450 ps),detailed route clean (1 h 57 min); hold ECO stage stopped by hand in its first whole route,+3.1 (flow's extraction SS; core_rst_n +65.8),0,-15.2 before the ECO (flow's extraction FF; core_rst_n +22.9),0,0,-,creeper_tpc_core_reset.rst
+27,tpc_lane,make lane on a new machine (same flow and RTL as run 25),sign-off: SIGNOFF PASS (30 passed) in a whole run after make handoff-lane; the first run had 29 passed and failed rebuilt for want of a hand-off,+214.6 (sign-off SS),0,+12.0 (sign-off FF),0,0,2685.1,creeper_tpc_core_reset.rst
+t10,creeper_tpc,release 1.0 RTL with the core reset mend; core_rst_n timed as a west input (0 to 450 ps); hold ECO with two whole routes; setup swap of 4 cells to SLVT,sign-off: 29 passed; clocks failed (port skew 55.9 ps at SS against 50),+16.3 (sign-off SS; core_rst_n +63.5),0,+11.3 (sign-off FF; core_rst_n +20.4),0,0,4757.5,creeper_tpc_core_reset.rst
 t11,creeper_tpc,release 1.0 rebuilt to global route (sources of 9577f7f) to time core_rst_n with the present SDC,global route (scratch; no layout kept),core_rst_n -75.6 (estimated SS),-,core_rst_n -1.9 (estimated FF),0,-,-,creeper_tpc_core_reset.rst

@@ -4,64 +4,60 @@ creeper-tpc is the triggered-put gradient compression engine of an 800G NIC. Eig
 
 <img src="runs/creeper_tpc_routed.png" alt="routed top" width="180">
 
-The picture is the routed top of run t8, the closing run (`make top-picture`): the eight lanes in one column, the west and east strips with the port registers, the north end with the descriptors and the in-flight queue, and the APB crossing at the south end.
+The picture is the routed top of run t10 (`make top-picture`): the eight lanes in one column, the west and east strips with the port registers, the north end with the descriptors and the in-flight queue, and the APB crossing at the south end.
+
+## Status
+
+make builds the top from release 1.0's RTL with the core reset mend (eco/core_reset), with core_rst_n timed as a west input. That top is **not signed off**: its sign-off run passes every check but one, the port skew at SS (55.9 ps against 50, in the east strip), which stands in signoff/pending. The lane is signed off. Release 1.0 (below) was signed off against the limits it was released under, and does not meet the core_rst_n budget added since.
+
+The two faults mended since release 1.0 (doc/design_review.rst, section Found after release):
+
+- A core reset of one cycle that met a burst of fires lost the transport's first credit after the reset, and the block could then stop firing. No put now fires while the units' reset stage is low (eco/core_reset/rtl.patch). The bench's core_reset run sweeps a one-cycle reset over a burst of eight fires (eco/core_reset/tb.patch). It fails on release 1.0's RTL at offsets 1 to 8 and passes on the mended copy.
+- core_rst_n was bounded by a one-period set_max_delay with a false hold path, although registers in six units across the die take the pin. It now has the west input budget (0 to 450 ps in func, constraints/creeper_tpc_func.sdc, section WEST, CORE RESET), its hold is repaired like every other input's, and the top's Liberty views carry its hold arc.
 
 ## Targets and results
 
-Every figure comes from release 1.0's closing run: one `make signoff SIGNOFF_ARGS=--record` on a clean checkout of commit 2c66538 with an empty build folder (4 h 14 min), which built lane run 25 and top run t8 from synthesis, wrote the hand-off views, and ran both `signoff run`s and the project's own rows (build/signoff/summary.txt). The top's Liberty views, which the run's ECO had changed, were committed from that run's hand-off (40e4eb5) before the top's sign-off row started. Lane run 25 is identical to run 24 (same databases), and t8 to t7 up to routing. Records: runs/creeper_tpc_signoff_3.rst, with runs/tpc_lane_signoff_5.rst for the lane; the drop map is runs/creeper_tpc_ir.png.
+The figures come from top run t10 on lane run 27 (runs/creeper_tpc_core_reset.rst), judged by `signoff run signoff/tpc_lane.toml` (SIGNOFF PASS, 30 passed) and `signoff run signoff/creeper_tpc.toml --record` (SIGNOFF FAIL, 29 passed, clocks failed), with the flow and views of commit a4c383c, and by the project's own rows run on the same databases. They come from `make lane`, `make top`, `make handoff` and the rows run one by one in one build folder, not from one `make signoff` on a clean checkout. Lane run 27 rebuilt run 25 and repeats its figures.
 
 | Target (specification) | Limit | Measured | Check |
 |---|---|---|---|
 | Elements in per cycle | at least 64 | 64 | bench test=workload, DMA latency 512 |
 | FP8 bits out per cycle | at least 512 | 512 | bench test=workload |
-| Port-to-port latency, gap-free groups | at most 20 cycles | 19 (scale bytes), 18 (data) | bench, every run; latency row 19 cycles |
+| Port-to-port latency, gap-free groups | at most 20 cycles | 19 (scale bytes), 18 (data) | bench, every run |
 | Residual loop, read to write | at most 16 cycles | 13 | lane RTL, assertion in every run |
 | Next put on the same slot after the last read | at most 14 cycles | 1 | bench test=same_slot |
 | Bench runs | all pass | 16 of 16 (top), 15 of 15 (lane) | signoff bench |
-| Coverage, lines and branches | 90% | top 100% and 100%, lane 100% and 100% | signoff coverage |
+| Coverage, lines and branches | 90% | top 100% and 100% (702 and 257), lane 100% and 100% | signoff coverage |
 | Mutants caught | 85% overall, 70% in control | top 28 of 30 and 19 of 20; lane passed | signoff mutants |
-| Lane cells (synthesis) | 48,000 ceiling | 15,486 (14,692 without buffers) | lane run 25 |
-| Top cells (synthesis, lanes apart) | 40,000 ceiling | 17,224 (16,199 without buffers) | top run t8 |
-| Lane setup and hold, sign-off | 0 ps | setup +214.6 ps (func, SS), hold +12.0 ps (FF) | lane run 25 |
-| Top setup and hold, sign-off | 0 ps | setup +36.8 ps (func, SS), hold +11.5 ps (FF), every mode and corner met | top run t8 |
-| Lane clocks | port skew 50 ps, clock-pin slew 60 ps | 31.0 ps at SS; 43.1 ps at TT | lane run 25 |
-| Top clocks | port skew 50 ps, clock-pin slew 60 ps | 40.2 ps at SS, 27.7 ps at TT, 25.2 ps at FF; 41.5 ps at TT | top run t8 |
-| Data slew, capacitance, fanout | 320 ps, Liberty | top worst slew 270 ps at SS, no pin over at either level | signoff electrical |
-| Flat timing, top with eight lanes | 0 ps | setup +36.8 ps, hold +11.5 ps over func and shift at both corners | flow/flat, t8 with run 25 |
+| Lane cells (synthesis) | 48,000 ceiling | 15,486 (14,692 without buffers) | lane run 27 |
+| Top cells (synthesis, lanes apart) | 40,000 ceiling | 17,536 | top run t10 |
+| Lane setup and hold, sign-off | 0 ps | setup +214.6 ps (func, SS), hold +12.0 ps (FF) | lane run 27 |
+| Top setup and hold, sign-off | 0 ps | setup +16.3 ps (func, SS), hold +11.3 ps (FF), every mode and corner met | top run t10 |
+| core_rst_n, west input budget with hold | 0 to 450 ps, met | setup +63.5 ps (SS, u_merger.tx_eop), hold +20.4 ps (FF, lane 3's slice valid) | signoff slack, t10 |
+| Lane clocks | port skew 50 ps, clock-pin slew 60 ps | 31.0 ps at SS; 43.1 ps at TT | lane run 27 |
+| Top clocks | port skew 50 ps, clock-pin slew 60 ps | **55.9 ps at SS (open)**, 42.8 ps at TT, 37.5 ps at FF; 41.1 ps at TT | top run t10 |
+| Data slew, capacitance, fanout | 320 ps, Liberty | top worst slew 253.7 ps at SS, no pin over at either level | signoff electrical |
+| Flat timing, top with eight lanes | 0 ps | setup +16.3 ps, hold +11.3 ps over func and shift at both corners | flow/flat, t10 with run 27 |
 | Scan shift, final netlists | every chain | lane 4 chains, top 40 chains with the lanes | tests/scan |
 | Four-state reset, final netlist | no unknown control output | passes | tests/fourstate |
 | Gate-level runs, random and all-ones starts | all pass | 24 of 24 at both levels | signoff gatesim |
 | Residual loop and same-slot start, measured | 16 and 14 cycles | 13 and 1 cycles | tests/bounds |
-| Static IR drop | lane 1.0%, top 2.0% | lane 0.63%; top 1.83% VDD, 1.81% VSS | signoff ir |
-| Power at 1 GHz, test=workload | - | lane 32.37 mW, top 274.0 mW with the lanes | signoff power |
+| Static IR drop | lane 1.0%, top 2.0% | lane 0.63%; top 1.84% VDD, 1.81% VSS | signoff ir |
+| Power at 1 GHz, test=workload | - | lane 32.37 mW, top 273.5 mW with the lanes | signoff power |
 | DRC | clean | both levels: no rule beyond the stock ones | signoff drc |
 | Router markers, LVS | none, clean | none, clean at both levels | signoff routing, lvs |
-| SLVT share, removed cells | at most 35%, none | lane 11.5%, top 2.5% (final netlists), no removed cell | flow/audit |
+| SLVT share, removed cells | at most 35%, none | lane 11.5%, top 2.7% (final netlists), no removed cell | flow/audit |
 | Utilization | - | lane 66.8%, top 79.5% with the lanes | final databases |
 | Top outline | about 2.5 to 1 | 192.51 x 481.14 um (2.50), lane die 166.32 x 50.76 um | locked goal die_area_um2, both levels |
 | Committed views against the rebuilt ones | equal | equal at both levels | signoff rebuilt |
-| core_rst_n, west input budget with hold (limit added after release) | 0 to 450 ps, setup and hold met | not met by release 1.0: no hold check on the pin; release 1.0 rebuilt to global route (t11) reads setup -75.6 ps at SS and hold -1.9 ps at FF, estimated; the mended top t10 after routing reads +65.8 ps and +22.9 ps in the flow's extraction | signoff slack, pending |
+| Hand-off check | port groups within limits, numeric SDC within 0.01 ps | passes at slow, typical and fast, every mode | `make handoff-check` |
 
-## Status
+What is open:
 
-Release 1.0 is signed off against the limits it was released under (closing run below). Two faults of it were found since, both at the core reset (doc/design_review.rst, section Found after release), and make now builds a top with both mended. That top is not signed off yet.
+- Port skew at SS. The east strip's port registers (u_merger, 81 of 1,811 port registers) are clocked up to 55.9 ps ahead of the mean arrival of 507.6 ps, all below the east register tree (top_clk_east_4). Release 1.0's t8 read 40.2 ps from the same tree. t10's hold ECO routed every net twice, clock nets included, and the tree's arrival there moved earlier. The mend is not made yet: a later clock at those registers, by a slower Vt of the east tree's upper buffers (same size, no route changed) or by a delay buffer ahead of the tree, then a new sign-off.
+- `make signoff` on a clean checkout and `signoff run --release` were not run on this top.
 
-- A core reset of one cycle that meets a burst of fires loses the transport's first credit after the reset, and the block can then stop firing. The credit counter leaves reset two edges before the scheduler, so a put of the old state fires on the fresh credit and the reset then drops both. The mend holds every fire while the units' reset stage is low (eco/core_reset/rtl.patch). The bench's core_reset run now sweeps a one-cycle reset over a burst of eight fires (eco/core_reset/tb.patch). On release 1.0's RTL it fails at offsets 1 to 8 (CREDITS reads 0 where 1 credit was returned), and on the mended RTL it passes.
-- core_rst_n was constrained as an asynchronous input, bounded to one core period with a false hold path, although registers in six units across the die take the pin. The specification's limits now give it the west input budget (0 to 450 ps in func). **Release 1.0 as signed off does not meet this limit.** Its SDC never checked the pin's hold nor held the pin to a budget, and its Liberty view has no hold arc for core_rst_n. signoff/pending lists the item with its figure.
-
-The released RTL and bench stay locked at release 1.0. `make top` builds the top from a copy with the mend (`make top-src`, build/top/src), with core_rst_n timed as a west input (constraints/creeper_tpc_func.sdc, section WEST, CORE RESET), and signoff/creeper_tpc.toml judges that copy and that layout. Its first build is top run t10, on lane run 27 (a rebuild of run 25):
-
-| Item | Result at this commit (runs/creeper_tpc_core_reset.rst) |
-|---|---|
-| Bench, coverage, mutants on the mended copy (CI) | pass: bench 16 of 16 items, lines 702 of 702 and branches 257 of 257, mutants 28 of 30 and 19 of 20 |
-| Lane run 27 (`make lane`, a rebuild of run 25) | 29 checks pass in `signoff run`; rebuilt, run after `make handoff-lane`, passes (views equal the committed ones); figures equal run 25's |
-| t10 through detailed routing | clean route (0 violations); the flow's extraction reads setup +3.1 ps at SS and hold -15.2 ps at FF before the hold ECO, and core_rst_n setup +65.8 ps at SS and hold +22.9 ps at FF |
-| t10's hold ECO, final report, GDS, hand-off views | not ended: the ECO stage was stopped after 18 minutes, in its first whole route, since its two whole routes would have run past the session (this machine ran the top's detailed route in 1 h 57 min, against 49 minutes for t8). The build folder keeps t10's routed database, from which `make top` starts the ECO again |
-| Sign-off of t10, flat timing, scan shift, four-state, audit, bounds and latency rows, `make signoff`, `signoff run --release` | not run |
-
-signoff/pending holds one row of the project's own (core_rst_n_budget) with release 1.0's figure: rebuilt to global route and timed with the present constraints, its core_rst_n reads setup -75.6 ps at SS and hold -1.9 ps at FF (estimates).
-
-CI at this commit also runs `signoff --early` on the top's synthesis, which passes with the new constraints. The mutants that survive on the mended copy are release 1.0's.
+The top's last setup misses after the hold ECO (-3.7 ps at SS on u_inflight_queue.head_tag) were mended by swapping 4 cells to SLVT of the same size ahead of the final database (flow/creeper_tpc/final_pre.tcl). The top carries 1,273 cells from the ECO beside the flow's own hold buffers. The mutants that survive on the mended copy are release 1.0's.
 
 ## ECO 1 (COMPLETED), deferred
 
