@@ -138,4 +138,4 @@ t10                            55.9 ps         42.8 ps         37.5 ps
 
 The 81 registers over the limit are the merger's east port registers, on the leaves of the east register tree (top_clk_east_4), at 452 to 465 ps against a mean of 507.6 ps over the 5,507 core_clk registers. No late register is over. t10's tree came out of the same scripts as t8's, and the hold ECO routed every net twice, clock nets included. The skew was not mended in this run. A trial that swaps the east tree's upper buffers to RVT, to clock those registers later without touching a route, was started on a scratch copy and had not given a figure when the work stopped. The miss stands in signoff/pending.
 
-Not run: ``make signoff`` on a clean checkout, ``signoff run --release`` on either level for this top, and ECO 1 on the new top.
+``signoff run signoff/tpc_lane.toml --release`` on lane run 27 gave SIGNOFF PASS (30 passed). Not run: ``make signoff`` on a clean checkout, ``signoff run --release`` on the top, and ECO 1 on the new top.
