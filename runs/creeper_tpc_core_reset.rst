@@ -136,6 +136,16 @@ t8 (release 1.0)               40.2 ps         27.7 ps         25.2 ps
 t10                            55.9 ps         42.8 ps         37.5 ps
 =============================  ==============  ==============  ==============
 
-The 81 registers over the limit are the merger's east port registers, on the leaves of the east register tree (top_clk_east_4), at 452 to 465 ps against a mean of 507.6 ps over the 5,507 core_clk registers. No late register is over. t10's tree came out of the same scripts as t8's, and the hold ECO routed every net twice, clock nets included. The skew was not mended in this run. A trial that swaps the east tree's upper buffers to RVT, to clock those registers later without touching a route, was started on a scratch copy and had not given a figure when the work stopped. The miss stands in signoff/pending.
+The 81 registers over the limit are the merger's east port registers, on the leaves of the east register tree (top_clk_east_4), at 452 to 465 ps against a mean of 507.6 ps over the 5,507 core_clk registers. No late register is over. t10's tree came out of the same scripts as t8's, and the hold ECO routed every net twice, clock nets included. The skew was not mended in this run. A scratch trial in OpenSTA, on t10's final database with sign-off's SPEF and the func SDC, swapped every buffer of the east register tree that drives other buffers (266 of its 337, leaves kept) from LVT to RVT, which needs no new route. Its own count of the mean takes a few more sinks than sign-off's, so its skew figures are a few ps off sign-off's:
+
+======  ================================  ================================
+Corner  Before                            266 buffers to RVT
+======  ================================  ================================
+SS      port skew 62.4 ps, hold +28.1 ps  port skew 43.2 ps, hold +12.5 ps
+TT      port skew 48.8 ps, hold +19.7 ps  port skew 34.8 ps, hold +7.2 ps
+FF      port skew 43.0 ps, hold +11.3 ps  port skew 34.7 ps, hold -6.2 ps
+======  ================================  ================================
+
+The east registers moved about 63 ps later at SS, which mends the skew but breaks hold at FF, so the swap must be smaller (about 15 to 25 ps at SS) and chosen with hold checked. That was not done. The miss stands in signoff/pending.
 
 ``signoff run signoff/tpc_lane.toml --release`` on lane run 27 gave SIGNOFF PASS (30 passed). Not run: ``make signoff`` on a clean checkout, ``signoff run --release`` on the top, and ECO 1 on the new top.
