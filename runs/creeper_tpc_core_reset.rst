@@ -136,7 +136,7 @@ t8 (release 1.0)               40.2 ps         27.7 ps         25.2 ps
 t10                            55.9 ps         42.8 ps         37.5 ps
 =============================  ==============  ==============  ==============
 
-The 81 registers over the limit are the merger's east port registers, on the leaves of the east register tree (top_clk_east_4), at 452 to 465 ps against a mean of 507.6 ps over the 5,507 core_clk registers. No late register is over. t10's tree came out of the same scripts as t8's, and the hold ECO routed every net twice, clock nets included. The skew was not mended in this run. A scratch trial in OpenSTA, on t10's final database with sign-off's SPEF and the func SDC, swapped every buffer of the east register tree that drives other buffers (266 of its 337, leaves kept) from LVT to RVT, which needs no new route. Its own count of the mean takes a few more sinks than sign-off's, so its skew figures are a few ps off sign-off's:
+The 81 registers over the limit are the merger's east port registers, on the leaves of the east register tree (top_clk_east_4), at 452 to 465 ps against a mean of 507.6 ps over the 5,507 core_clk registers. No late register is over. t10's tree came out of the same scripts as t8's, and why its east leaves came out earlier was not traced (the skew before the hold ECO's routes was not measured). The skew was not mended in this run. A scratch trial in OpenSTA, on t10's final database with sign-off's SPEF and the func SDC, swapped every buffer of the east register tree that drives other buffers (266 of its 337, leaves kept) from LVT to RVT, which needs no new route. Its own count of the mean takes a few more sinks than sign-off's, so its skew figures are a few ps off sign-off's:
 
 ======  ================================  ================================
 Corner  Before                            266 buffers to RVT

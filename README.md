@@ -54,7 +54,7 @@ The figures come from top run t10 on lane run 27 (runs/creeper_tpc_core_reset.rs
 
 What is open:
 
-- Port skew at SS. The east strip's port registers (u_merger, 81 of 1,811 port registers) are clocked up to 55.9 ps ahead of the mean arrival of 507.6 ps, all below the east register tree (top_clk_east_4). Release 1.0's t8 read 40.2 ps from the same tree. t10's hold ECO routed every net twice, clock nets included, and the tree's arrival there moved earlier. The mend is not made yet. A scratch trial that swapped all 266 upper buffers of that tree to RVT (same size, no route changed) brought the skew under the limit at every corner but took hold at FF to -6.2 ps, so a smaller shift is needed (runs/creeper_tpc_core_reset.rst, section Sign-off of t10).
+- Port skew at SS. The east strip's port registers (u_merger, 81 of 1,811 port registers) are clocked up to 55.9 ps ahead of the mean arrival of 507.6 ps, all below the east register tree (top_clk_east_4). Release 1.0's t8 read 40.2 ps from the same scripts. Why t10's east tree came out earlier was not traced. The mend is not made yet. A scratch trial that swapped all 266 upper buffers of that tree to RVT (same size, no route changed) brought the skew under the limit at every corner but took hold at FF to -6.2 ps, so a smaller shift is needed (runs/creeper_tpc_core_reset.rst, section Sign-off of t10).
 - `make signoff` on a clean checkout and `signoff run --release` on the top were not run. `signoff run --release` on lane run 27 gave SIGNOFF PASS (30 passed).
 
 The top's last setup misses after the hold ECO (-3.7 ps at SS on u_inflight_queue.head_tag) were mended by swapping 4 cells to SLVT of the same size ahead of the final database (flow/creeper_tpc/final_pre.tcl). The top carries 1,273 cells from the ECO beside the flow's own hold buffers. The mutants that survive on the mended copy are release 1.0's.
