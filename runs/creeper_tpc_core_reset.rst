@@ -149,3 +149,24 @@ FF      port skew 43.0 ps, hold +11.3 ps  port skew 34.7 ps, hold -6.2 ps
 The east registers moved about 63 ps later at SS, which mends the skew but breaks hold at FF, so the swap must be smaller (about 15 to 25 ps at SS) and chosen with hold checked. That was not done. The miss stands in signoff/pending.
 
 ``signoff run signoff/tpc_lane.toml --release`` on lane run 27 gave SIGNOFF PASS (30 passed). Not run: ``make signoff`` on a clean checkout, ``signoff run --release`` on the top, and ECO 1 on the new top.
+
+East tree
+---------
+
+A second trial swapped only the 7 buffers of the east register tree that drive two or more buffers (clkbuf_0, clkbuf_1_* and clkbuf_2_* of top_clk_east_4_clock_regs) and kept the per-leaf balance chains. It moved the strip about 23 ps later at SS, read a port skew of 41.5 ps at SS and 35.8 ps at FF by the trial's own count, and left hold unchanged (+28.1 ps at SS, +11.3 ps at FF). The final stage now makes that swap ahead of the setup swap (final_pre.tcl), and t12 is t10's final stage made again with it::
+
+    east tree: 7 branching buffers to RVT
+    setup swap: 0 cells to SLVT, 0 refused for hold
+    setup swap: slow setup 16.0 -> 16.0 ps, fast hold 11.3 -> 11.3 ps
+
+The head_tag paths of t10 no longer needed a swap: their capture registers lie below the east tree at the north-east corner, and the later clock gave them the slack. ``signoff run signoff/creeper_tpc.toml --only clocks,slack,corners,electrical`` on t12 passed slack (setup +14.9 ps at SS, dma_req_ready to u_request_port.page_q[4]; hold +11.3 ps at FF, apb_pwdata[28]), corners and electrical. Its clocks check had not ended when the work was landed. From the clock arrivals that run wrote (timing/func/CORNER/sta.tsv), our own count over the 1,811 port registers and the mean of all 5,507 core_clk registers gives, for t10 and t12:
+
+======  ==============================  ==============================
+Corner  t10                             t12
+======  ==============================  ==============================
+SS      55.9 ps (mean 507.6), 81 over   35.4 ps (mean 510.1), 0 over
+TT      42.8 ps                         30.1 ps
+FF      37.5 ps                         30.4 ps
+======  ==============================  ==============================
+
+The same count on t10's arrivals gives sign-off's figures exactly (55.9 ps, 81 registers over, mean 507.6). Flat timing on t12 passes (setup +14.9 ps at SS, hold +11.3 ps at FF in func and shift). ``make handoff`` and ``make handoff-views`` wrote t12's views, whose Liberty differs from t10's in the east outputs' clock-to-output. Not run on t12: a whole sign-off run, ``make handoff-check``, scan shift, four-state and the audit.
