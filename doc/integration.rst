@@ -264,6 +264,8 @@ In run t8 the stage repaired 4 slew misses before the route (1 cell resized and 
 
 Setup misses left after the routed ECO are mended without touching a route (flow/creeper_tpc/final_pre.tcl and setup_swap.tcl, in ``make top-final``). On the ECO's own extraction, every endpoint under +15 ps at SS has the combinational cells of its worst path swapped to the SLVT cell of the same size, starting at the endpoint and with single-load cells first, until it reaches +15 ps. A swap is undone if it takes the worst hold path through the cell below 15 ps at either corner. Vt flavours of one ASAP7 cell share their outline and pins, so the swap needs only a new GDS. The list of swaps is written to eco/setup_swaps.txt in the results folder.
 
+The same stage first swaps the branching buffers of the east register tree (below clkbuf_0_top_clk_east_4_clock_regs) from LVT to RVT of the same size. The tree builder clocked the east strip's port registers up to 56 ps ahead of the mean arrival at SS on t10, over the 50 ps that port skew allows, and the swap moves them about 23 ps later without touching a route.
+
 ECO 1 for the chip
 ------------------
 
