@@ -159,7 +159,12 @@ A second trial swapped only the 7 buffers of the east register tree that drive t
     setup swap: 0 cells to SLVT, 0 refused for hold
     setup swap: slow setup 16.0 -> 16.0 ps, fast hold 11.3 -> 11.3 ps
 
-The head_tag paths of t10 no longer needed a swap: their capture registers lie below the east tree at the north-east corner, and the later clock gave them the slack. ``signoff run signoff/creeper_tpc.toml --only clocks,slack,corners,electrical`` on t12 passed slack (setup +14.9 ps at SS, dma_req_ready to u_request_port.page_q[4]; hold +11.3 ps at FF, apb_pwdata[28]), corners and electrical. Its clocks check had not ended when the work was landed. From the clock arrivals that run wrote (timing/func/CORNER/sta.tsv), our own count over the 1,811 port registers and the mean of all 5,507 core_clk registers gives, for t10 and t12:
+The head_tag paths of t10 no longer needed a swap: their capture registers lie below the east tree at the north-east corner, and the later clock gave them the slack. ``signoff run signoff/creeper_tpc.toml --only clocks,slack,corners,electrical`` on t12 passed slack (setup +14.9 ps at SS, dma_req_ready to u_request_port.page_q[4]; hold +11.3 ps at FF, apb_pwdata[28]), corners, electrical and every item of clocks (clock-pin slew 41.1 ps at TT). Its one failed item was the pending row, which sign-off refuses once nothing fails under it::
+
+    port_skew/func/SS/core_clk pass 0.035384 ns (at most 0.05), u_merger.tx_data[51]$_DFF_P_/CLK at 0.4748, mean 0.5101; 0 of 1811 port registers over
+    pending/port_skew/func/SS/core_clk fail nothing fails under the pending row creeper_tpc:clocks:port_skew/func/SS/core_clk: remove the row
+
+The row was removed. Sign-off's port skew, for t10 and t12:
 
 ======  ==============================  ==============================
 Corner  t10                             t12
@@ -169,4 +174,4 @@ TT      42.8 ps                         30.1 ps
 FF      37.5 ps                         30.4 ps
 ======  ==============================  ==============================
 
-The same count on t10's arrivals gives sign-off's figures exactly (55.9 ps, 81 registers over, mean 507.6). Flat timing on t12 passes (setup +14.9 ps at SS, hold +11.3 ps at FF in func and shift). ``make handoff`` and ``make handoff-views`` wrote t12's views, whose Liberty differs from t10's in the east outputs' clock-to-output. Not run on t12: a whole sign-off run, ``make handoff-check``, scan shift, four-state and the audit.
+Flat timing on t12 passes (setup +14.9 ps at SS, hold +11.3 ps at FF in func and shift). ``make handoff`` and ``make handoff-views`` wrote t12's views, whose Liberty differs from t10's in the east outputs' clock-to-output. Not run on t12: a whole sign-off run, ``make handoff-check``, scan shift, four-state and the audit.

@@ -8,7 +8,7 @@ The picture is the routed top of run t10 (`make top-picture`): the eight lanes i
 
 ## Status
 
-make builds the top from release 1.0's RTL with the core reset mend (eco/core_reset), with core_rst_n timed as a west input. That top is **not signed off**: its sign-off run passes every check but one, the port skew at SS (55.9 ps against 50, in the east strip), which stands in signoff/pending. The lane is signed off. Release 1.0 (below) was signed off against the limits it was released under, and does not meet the core_rst_n budget added since.
+make builds the top from release 1.0's RTL with the core reset mend (eco/core_reset), with core_rst_n timed as a west input. That top is **not signed off**: the sign-off run of t10 passed every check but one, the port skew at SS (55.9 ps against 50, in the east strip). The flow now mends it, and t12 passed the timing and clock checks in a partial run, but has had no whole run yet. The lane is signed off. Release 1.0 (below) was signed off against the limits it was released under, and does not meet the core_rst_n budget added since.
 
 The two faults mended since release 1.0 (doc/design_review.rst, section Found after release):
 
@@ -54,7 +54,7 @@ The figures come from top run t10 on lane run 27 (runs/creeper_tpc_core_reset.rs
 
 What is open:
 
-- Port skew at SS. The east strip's port registers (u_merger, 81 of 1,811 port registers) are clocked up to 55.9 ps ahead of the mean arrival of 507.6 ps, all below the east register tree (top_clk_east_4). Release 1.0's t8 read 40.2 ps from the same scripts. Why t10's east tree came out earlier was not traced. A mend is in the flow since this table's run: the final stage swaps the 7 branching buffers of that tree from LVT to RVT of the same size, with no route changed (flow/creeper_tpc/final_pre.tcl, section EAST TREE LATER). Run t12 is t10's final stage made again with it. A partial sign-off run on t12 (`--only clocks,slack,corners,electrical`) passed slack (setup +14.9 ps at SS, hold +11.3 ps at FF), corners and electrical, and its clocks check had not ended at landing. Counted by us from that run's clock arrivals, the port skew is 35.4 ps at SS, 30.1 ps at TT and 30.4 ps at FF. Flat timing on t12 passes (+14.9 ps, +11.3 ps). t12 has had no whole sign-off run, so the row stays in signoff/pending (runs/creeper_tpc_core_reset.rst, section East tree). The views in views/creeper_tpc are t12's.
+- Port skew at SS. The east strip's port registers (u_merger, 81 of 1,811 port registers) are clocked up to 55.9 ps ahead of the mean arrival of 507.6 ps, all below the east register tree (top_clk_east_4). Release 1.0's t8 read 40.2 ps from the same scripts. Why t10's east tree came out earlier was not traced. A mend is in the flow since this table's run: the final stage swaps the 7 branching buffers of that tree from LVT to RVT of the same size, with no route changed (flow/creeper_tpc/final_pre.tcl, section EAST TREE LATER). Run t12 is t10's final stage made again with it. A partial sign-off run on t12 (`--only clocks,slack,corners,electrical`) passed clocks (port skew 35.4 ps at SS, 30.1 ps at TT, 30.4 ps at FF), slack (setup +14.9 ps at SS, hold +11.3 ps at FF), corners and electrical. Its only failed item was the pending row itself, which sign-off refuses once nothing fails under it, so signoff/pending is empty again. Flat timing on t12 passes (+14.9 ps, +11.3 ps). t12 has had no whole sign-off run and is not signed off (runs/creeper_tpc_core_reset.rst, section East tree). The views in views/creeper_tpc are t12's.
 - `make signoff` on a clean checkout and `signoff run --release` on the top were not run. `signoff run --release` on lane run 27 gave SIGNOFF PASS (30 passed).
 
 The top's last setup misses after the hold ECO (-3.7 ps at SS on u_inflight_queue.head_tag) were mended by swapping 4 cells to SLVT of the same size ahead of the final database (flow/creeper_tpc/final_pre.tcl). The top carries 1,273 cells from the ECO beside the flow's own hold buffers. The mutants that survive on the mended copy are release 1.0's.
