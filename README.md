@@ -35,7 +35,7 @@ The figures come from top run t10 on lane run 27 (runs/creeper_tpc_core_reset.rs
 | Top setup and hold, sign-off | 0 ps | setup +16.3 ps (func, SS), hold +11.3 ps (FF), every mode and corner met | top run t10 |
 | core_rst_n, west input budget with hold | 0 to 450 ps, met | setup +63.5 ps (SS, u_merger.tx_eop), hold +20.4 ps (FF, lane 3's slice valid) | signoff slack, t10 |
 | Lane clocks | port skew 50 ps, clock-pin slew 60 ps | 31.0 ps at SS; 43.1 ps at TT | lane run 27 |
-| Top clocks | port skew 50 ps, clock-pin slew 60 ps | **55.9 ps at SS (open)**, 42.8 ps at TT, 37.5 ps at FF; 41.1 ps at TT | top run t10 |
+| Top clocks | port skew 50 ps, clock-pin slew 60 ps | **55.9 ps at SS (failed)**, 42.8 ps at TT, 37.5 ps at FF; 41.1 ps at TT. t12, partial run: 35.4, 30.1 and 30.4 ps | top runs t10, t12 |
 | Data slew, capacitance, fanout | 320 ps, Liberty | top worst slew 253.7 ps at SS, no pin over at either level | signoff electrical |
 | Flat timing, top with eight lanes | 0 ps | setup +16.3 ps, hold +11.3 ps over func and shift at both corners | flow/flat, t10 with run 27 |
 | Scan shift, final netlists | every chain | lane 4 chains, top 40 chains with the lanes | tests/scan |
