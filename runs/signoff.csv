@@ -10,8 +10,8 @@ creeper_tpc,exceptions,24
 creeper_tpc,hold_slack_ns,0.011319
 creeper_tpc,max_delays_ns,1
 creeper_tpc,period_ns,1
-creeper_tpc,power_mw,273.464
-creeper_tpc,setup_slack_ns,0.016302
+creeper_tpc,power_mw,273.457
+creeper_tpc,setup_slack_ns,0.014925
 creeper_tpc,synth_cells,17536
 creeper_tpc,timed_endpoints,26286
 creeper_tpc,wire_length_um,240620
