@@ -1,7 +1,7 @@
-creeper_tpc core reset mend: lane run 27 and top run t10
-========================================================
+creeper_tpc core reset mend: lane run 27 and top runs t10 to t12
+================================================================
 
-Two faults of release 1.0 sit at the core reset. A one-cycle reset that meets a burst of fires loses the transport's first credit after it, and core_rst_n was constrained as an asynchronous input, so its hold was never checked. Both are mended in the sources that make builds the top from, and t10 is the first layout of them. This record gives the cause, the bench evidence, the constraint change and how far t10 got.
+Two faults of release 1.0 sit at the core reset. A one-cycle reset that meets a burst of fires loses the transport's first credit after it, and core_rst_n was constrained as an asynchronous input, so its hold was never checked. Both are mended in the sources that make builds the top from, and t10 is the first layout of them. This record gives the cause, the bench evidence, the constraint change, the layout t10, and t12, which mends t10's port skew and is signed off.
 
 Lost credit after a one-cycle reset
 -----------------------------------
@@ -174,4 +174,31 @@ TT      42.8 ps                         30.1 ps
 FF      37.5 ps                         30.4 ps
 ======  ==============================  ==============================
 
-Flat timing on t12 passes (setup +14.9 ps at SS, hold +11.3 ps at FF in func and shift). ``make handoff`` and ``make handoff-views`` wrote t12's views, whose Liberty differs from t10's in the east outputs' clock-to-output. Not run on t12: a whole sign-off run, ``make handoff-check``, scan shift, four-state and the audit.
+Flat timing on t12 passes (setup +14.9 ps at SS, hold +11.3 ps at FF in func and shift). ``make handoff`` and ``make handoff-views`` wrote t12's views, whose Liberty differs from t10's in the east outputs' clock-to-output. The whole sign-off run and the rows on t12 followed (next section).
+
+Sign-off of t12
+---------------
+
+With the lane's whole run of lane run 27 in its folder (SIGNOFF PASS, 30 passed), ``signoff run signoff/creeper_tpc.toml --record -j 8`` on t12 gave::
+
+    PASS  clocks       16 of 16 items passed, 1060 s
+    PASS  slack        30 of 30 items passed, 156 s
+    PASS  drc          3 of 3 items passed, 3098 s
+    SIGNOFF PASS creeper_tpc: 30 passed; not applicable: frozen, antenna, faults, record
+
+``signoff run signoff/creeper_tpc.toml --release -j 6``, run beside it into a folder of its own, gave ``SIGNOFF PASS creeper_tpc: 31 passed``. The figures that moved against t10 are setup at SS (+16.3 to +14.9 ps, now dma_req_ready to u_request_port.page_q[4]) and the port skew. Hold (+11.3 ps at FF), ir (1.84% VDD, 1.81% VSS), electrical (worst slew 253.7 ps at SS), power (273.5 mW) and the function checks read as on t10.
+
+core_rst_n, from a copy of sign-off's own timing session for func with ``report_checks -from core_rst_n`` added:
+
+======  ====================================  ==========================================
+Corner  Worst setup                           Worst hold
+======  ====================================  ==========================================
+SS      +82.4 ps, u_merger.tx_eop             +40.7 ps, lane 3's dispatch slice lane_valid
+FF      +213.2 ps, u_merger.tx_eop            +21.8 ps, lane 3's dispatch slice lane_valid
+======  ====================================  ==========================================
+
+The setup figure rose from t10's +63.5 ps because the merger's registers now sit about 23 ps later on the east tree.
+
+Project rows on t12 with lane run 27: scan shift of 40 top chains and 4 lane chains, the four-state reset, the audit (top SLVT 2.7%, lane 11.5%, no removed master), flat timing (setup +14.9 ps, hold +11.3 ps), the bounds (13 and 1 cycles, from the RTL) and the latency row (19 cycles) all pass. ``make handoff-check`` on t12's hand-off passes: the model check at slow, typical and fast, with the core_reset group within its limits at each, and the numeric SDC's port slacks in all twelve cases. The views it wrote again equal the committed ones. The routed picture made again from t12 is byte for byte t10's, since no route or placement changed.
+
+Not run: ``make signoff`` on a clean checkout (about eight hours on this machine) and ECO 1 on the new top (deferred).

@@ -4,11 +4,11 @@ creeper-tpc is the triggered-put gradient compression engine of an 800G NIC. Eig
 
 <img src="runs/creeper_tpc_routed.png" alt="routed top" width="180">
 
-The picture is the routed top of run t10 (`make top-picture`): the eight lanes in one column, the west and east strips with the port registers, the north end with the descriptors and the in-flight queue, and the APB crossing at the south end.
+The picture is the routed top of run t12 (`make top-picture`): the eight lanes in one column, the west and east strips with the port registers, the north end with the descriptors and the in-flight queue, and the APB crossing at the south end.
 
 ## Status
 
-make builds the top from release 1.0's RTL with the core reset mend (eco/core_reset), with core_rst_n timed as a west input. That top is **not signed off**: the sign-off run of t10 passed every check but one, the port skew at SS (55.9 ps against 50, in the east strip). The flow now mends it, and t12 passed the timing and clock checks in a partial run, but has had no whole run yet. The lane is signed off. Release 1.0 (below) was signed off against the limits it was released under, and does not meet the core_rst_n budget added since.
+make builds the top from release 1.0's RTL with the core reset mend (eco/core_reset), with core_rst_n timed as a west input. That top, run t12 on lane run 27, is **signed off**: `signoff run signoff/creeper_tpc.toml --record` gave SIGNOFF PASS (30 passed), `signoff run signoff/tpc_lane.toml` gave SIGNOFF PASS (30 passed), and every project row passed on the same databases. Release 1.0 (below) was signed off against the limits it was released under, and does not meet the core_rst_n budget added since.
 
 The two faults mended since release 1.0 (doc/design_review.rst, section Found after release):
 
@@ -17,7 +17,7 @@ The two faults mended since release 1.0 (doc/design_review.rst, section Found af
 
 ## Targets and results
 
-The figures come from top run t10 on lane run 27 (runs/creeper_tpc_core_reset.rst), judged by `signoff run signoff/tpc_lane.toml` (SIGNOFF PASS, 30 passed) and `signoff run signoff/creeper_tpc.toml --record` (SIGNOFF FAIL, 29 passed, clocks failed), with the flow and views of commit a4c383c, and by the project's own rows run on the same databases. They come from `make lane`, `make top`, `make handoff` and the rows run one by one in one build folder, not from one `make signoff` on a clean checkout. Lane run 27 rebuilt run 25 and repeats its figures.
+The figures come from top run t12 on lane run 27 (runs/creeper_tpc_core_reset.rst), judged by `signoff run signoff/tpc_lane.toml` (SIGNOFF PASS, 30 passed) and `signoff run signoff/creeper_tpc.toml --record` (SIGNOFF PASS, 30 passed), with the flow and views of commit 2a31108, and by the project's own rows run on the same databases. They come from `make lane`, `make top`, `make handoff` and the rows run one by one in one build folder, not from one `make signoff` on a clean checkout. Lane run 27 rebuilt run 25 and repeats its figures.
 
 | Target (specification) | Limit | Measured | Check |
 |---|---|---|---|
@@ -30,14 +30,14 @@ The figures come from top run t10 on lane run 27 (runs/creeper_tpc_core_reset.rs
 | Coverage, lines and branches | 90% | top 100% and 100% (702 and 257), lane 100% and 100% | signoff coverage |
 | Mutants caught | 85% overall, 70% in control | top 28 of 30 and 19 of 20; lane passed | signoff mutants |
 | Lane cells (synthesis) | 48,000 ceiling | 15,486 (14,692 without buffers) | lane run 27 |
-| Top cells (synthesis, lanes apart) | 40,000 ceiling | 17,536 | top run t10 |
+| Top cells (synthesis, lanes apart) | 40,000 ceiling | 17,536 | top run t12 (synthesis of t10) |
 | Lane setup and hold, sign-off | 0 ps | setup +214.6 ps (func, SS), hold +12.0 ps (FF) | lane run 27 |
-| Top setup and hold, sign-off | 0 ps | setup +16.3 ps (func, SS), hold +11.3 ps (FF), every mode and corner met | top run t10 |
-| core_rst_n, west input budget with hold | 0 to 450 ps, met | setup +63.5 ps (SS, u_merger.tx_eop), hold +20.4 ps (FF, lane 3's slice valid) | signoff slack, t10 |
+| Top setup and hold, sign-off | 0 ps | setup +14.9 ps (func, SS), hold +11.3 ps (FF), every mode and corner met | top run t12 |
+| core_rst_n, west input budget with hold | 0 to 450 ps, met | setup +82.4 ps (SS, u_merger.tx_eop), hold +21.8 ps (FF, lane 3's slice valid) | signoff slack, t12 |
 | Lane clocks | port skew 50 ps, clock-pin slew 60 ps | 31.0 ps at SS; 43.1 ps at TT | lane run 27 |
-| Top clocks | port skew 50 ps, clock-pin slew 60 ps | **55.9 ps at SS (failed)**, 42.8 ps at TT, 37.5 ps at FF; 41.1 ps at TT. t12, partial run: 35.4, 30.1 and 30.4 ps | top runs t10, t12 |
+| Top clocks | port skew 50 ps, clock-pin slew 60 ps | 35.4 ps at SS, 30.1 ps at TT, 30.4 ps at FF; 41.1 ps at TT | top run t12 |
 | Data slew, capacitance, fanout | 320 ps, Liberty | top worst slew 253.7 ps at SS, no pin over at either level | signoff electrical |
-| Flat timing, top with eight lanes | 0 ps | setup +16.3 ps, hold +11.3 ps over func and shift at both corners | flow/flat, t10 with run 27 |
+| Flat timing, top with eight lanes | 0 ps | setup +14.9 ps, hold +11.3 ps over func and shift at both corners | flow/flat, t12 with run 27 |
 | Scan shift, final netlists | every chain | lane 4 chains, top 40 chains with the lanes | tests/scan |
 | Four-state reset, final netlist | no unknown control output | passes | tests/fourstate |
 | Gate-level runs, random and all-ones starts | all pass | 24 of 24 at both levels | signoff gatesim |
@@ -52,12 +52,15 @@ The figures come from top run t10 on lane run 27 (runs/creeper_tpc_core_reset.rs
 | Committed views against the rebuilt ones | equal | equal at both levels | signoff rebuilt |
 | Hand-off check | port groups within limits, numeric SDC within 0.01 ps | passes at slow, typical and fast, every mode | `make handoff-check` |
 
+The port skew at SS, which failed on t10 (55.9 ps, the merger's port registers early on the east register tree), is mended in the final stage: it swaps the 7 branching buffers of that tree from LVT to RVT of the same size, with no route changed (flow/creeper_tpc/final_pre.tcl, section EAST TREE LATER). t12 is t10's final stage made again with it. `signoff run signoff/creeper_tpc.toml --release` on t12 gave SIGNOFF PASS (31 passed), and on lane run 27 SIGNOFF PASS (30 passed).
+
 What is open:
 
-- Port skew at SS. The east strip's port registers (u_merger, 81 of 1,811 port registers) are clocked up to 55.9 ps ahead of the mean arrival of 507.6 ps, all below the east register tree (top_clk_east_4). Release 1.0's t8 read 40.2 ps from the same scripts. Why t10's east tree came out earlier was not traced. A mend is in the flow since this table's run: the final stage swaps the 7 branching buffers of that tree from LVT to RVT of the same size, with no route changed (flow/creeper_tpc/final_pre.tcl, section EAST TREE LATER). Run t12 is t10's final stage made again with it. A partial sign-off run on t12 (`--only clocks,slack,corners,electrical`) passed clocks (port skew 35.4 ps at SS, 30.1 ps at TT, 30.4 ps at FF), slack (setup +14.9 ps at SS, hold +11.3 ps at FF), corners and electrical. Its only failed item was the pending row itself, which sign-off refuses once nothing fails under it, so signoff/pending is empty again. Flat timing on t12 passes (+14.9 ps, +11.3 ps). t12 has had no whole sign-off run and is not signed off (runs/creeper_tpc_core_reset.rst, section East tree). The views in views/creeper_tpc are t12's.
-- `make signoff` on a clean checkout and `signoff run --release` on the top were not run. `signoff run --release` on lane run 27 gave SIGNOFF PASS (30 passed).
+- `make signoff` on a clean checkout was not run (about eight hours on this machine). The figures above come from the stages and rows run one by one.
+- Why t10's east tree came out earlier than release 1.0's was not traced.
+- signoff/pending is empty.
 
-The top's last setup misses after the hold ECO (-3.7 ps at SS on u_inflight_queue.head_tag) were mended by swapping 4 cells to SLVT of the same size ahead of the final database (flow/creeper_tpc/final_pre.tcl). The top carries 1,273 cells from the ECO beside the flow's own hold buffers. The mutants that survive on the mended copy are release 1.0's.
+The hold ECO's own extraction left setup at -3.7 ps at SS on u_inflight_queue.head_tag. The final stage's setup swap to SLVT (flow/creeper_tpc/final_pre.tcl) mended that on t10 with 4 cells. On t12 the later east tree gave those paths their slack (their capture registers are on it), and the swap found no cell under its target of +15 ps. The top carries 1,273 cells from the ECO beside the flow's own hold buffers. The mutants that survive on the mended copy are release 1.0's.
 
 ## ECO 1 (COMPLETED), deferred
 
