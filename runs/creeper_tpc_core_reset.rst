@@ -1,7 +1,7 @@
 creeper_tpc core reset mend: lane run 27 and top runs t10 to t12
 ================================================================
 
-Two faults of release 1.0 sit at the core reset. A one-cycle reset that meets a burst of fires loses the transport's first credit after it, and core_rst_n was constrained as an asynchronous input, so its hold was never checked. Both are mended in the sources that make builds the top from, and t10 is the first layout of them. This record gives the cause, the bench evidence, the constraint change, the layout t10, and t12, which mends t10's port skew and is signed off.
+Two faults of release 1.0 sit at the core reset. A one-cycle reset that meets a burst of fires loses the transport's first credit after it, and core_rst_n was constrained as an asynchronous input, so its hold was never checked. Both are mended in the sources that make builds the top from, and t10 is the first layout of them. This record gives the cause, the bench evidence, the constraint change, the layout t10, and t12, which mends t10's port skew and passed sign-off's checks run one by one, outside a ``make signoff`` on a clean checkout.
 
 Lost credit after a one-cycle reset
 -----------------------------------

@@ -8,7 +8,7 @@ The picture is the routed top of run t12 (`make top-picture`): the eight lanes i
 
 ## Status
 
-make builds the top from release 1.0's RTL with the core reset mend (eco/core_reset), with core_rst_n timed as a west input. That top, run t12 on lane run 27, is **signed off**: `signoff run signoff/creeper_tpc.toml --record` gave SIGNOFF PASS (30 passed), `signoff run signoff/tpc_lane.toml` gave SIGNOFF PASS (30 passed), and every project row passed on the same databases. Release 1.0 (below) was signed off against the limits it was released under, and does not meet the core_rst_n budget added since.
+make builds the top from release 1.0's RTL with the core reset mend (eco/core_reset), with core_rst_n timed as a west input. That top is **not signed off**. The requirements sign the design off only when one `make signoff` on a clean checkout gives SIGNOFF PASS at every level and the project's own checks pass, and no such run has passed on the mended top yet. Its best layout, top run t12 on lane run 27, passed every check when its stages and checks were run one by one in one build folder: `signoff run signoff/creeper_tpc.toml --record` gave SIGNOFF PASS (30 passed), `signoff run signoff/tpc_lane.toml` gave SIGNOFF PASS (30 passed), and every project row passed on the same databases. t12 was not built by make in one pass. It is t10's routed hold-ECO database with only the final stage made again, after the east tree swap was added to that stage. A `make signoff` on a clean checkout of commit 4deca32 was started to settle it (runs/creeper_tpc_clean_signoff.rst). Release 1.0 (below) was signed off against the limits it was released under, and does not meet the core_rst_n budget added since.
 
 The two faults mended since release 1.0 (doc/design_review.rst, section Found after release):
 
@@ -17,7 +17,7 @@ The two faults mended since release 1.0 (doc/design_review.rst, section Found af
 
 ## Targets and results
 
-The figures come from top run t12 on lane run 27 (runs/creeper_tpc_core_reset.rst), judged by `signoff run signoff/tpc_lane.toml` (SIGNOFF PASS, 30 passed) and `signoff run signoff/creeper_tpc.toml --record` (SIGNOFF PASS, 30 passed), with the flow and views of commit 2a31108, and by the project's own rows run on the same databases. They come from `make lane`, `make top`, `make handoff` and the rows run one by one in one build folder, not from one `make signoff` on a clean checkout. Lane run 27 rebuilt run 25 and repeats its figures.
+The figures come from top run t12 on lane run 27 (runs/creeper_tpc_core_reset.rst), judged by `signoff run signoff/tpc_lane.toml` (SIGNOFF PASS, 30 passed) and `signoff run signoff/creeper_tpc.toml --record` (SIGNOFF PASS, 30 passed), with the flow and views of commit 2a31108, and by the project's own rows run on the same databases. They come from `make lane`, `make top`, `make handoff` and the rows run one by one in one build folder, not from one `make signoff` on a clean checkout, so they are not sign-off figures. Lane run 27 rebuilt run 25 and repeats its figures.
 
 | Target (specification) | Limit | Measured | Check |
 |---|---|---|---|
@@ -56,7 +56,7 @@ The port skew at SS, which failed on t10 (55.9 ps, the merger's port registers e
 
 What is open:
 
-- `make signoff` on a clean checkout was not run (about eight hours on this machine). The figures above come from the stages and rows run one by one.
+- The mended top is not signed off until one `make signoff` on a clean checkout passes (Status). The figures above come from the stages and rows run one by one.
 - Why t10's east tree came out earlier than release 1.0's was not traced.
 - signoff/pending is empty.
 
@@ -64,7 +64,7 @@ The hold ECO's own extraction left setup at -3.7 ps at SS on u_inflight_queue.he
 
 ## ECO 1 (COMPLETED), deferred
 
-ECO 1 adds COMPLETED at 0x01C, which counts the puts that have left the east port and written their last residuals (doc/interface.rst, section APB registers; doc/spec.rst, section ECO 1). It was made as an ECO on release 1.0's final database, and its fourth trial routed clean, with setup +39.6 ps at SS and hold +11.6 ps at FF in a partial sign-off run (runs/creeper_tpc_eco1.rst). It is not signed off, and the work on it stops while the core reset faults are mended.
+ECO 1 adds COMPLETED at 0x01C, which counts the puts that have left the east port and written their last residuals (doc/interface.rst, section APB registers; doc/spec.rst, section ECO 1). It was made as an ECO on release 1.0's final database, and its fourth trial routed clean, with setup +39.6 ps at SS and hold +11.6 ps at FF in a partial sign-off run (runs/creeper_tpc_eco1.rst). It is deferred and not signed off.
 
 - Its patched copy (`make eco1-src`, eco/eco1 applied after eco/core_reset) carries the mend, and CI runs its bench, coverage and mutants.
 - Its layout scripts (flow/eco1, `make eco1`, `make eco1-picture`, `make handoff-eco1`, `make signoff-eco1-checks`) were written for release 1.0's database, which make no longer builds. They stay in the tree, outside `make signoff`, `make handoff` and CI, and run as recorded at commit 9577f7f.
