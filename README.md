@@ -8,7 +8,7 @@ The picture is the routed top of run t12 (`make top-picture`): the eight lanes i
 
 ## Status
 
-make builds the top from release 1.0's RTL with the core reset mend (eco/core_reset), with core_rst_n timed as a west input. That top is **not signed off**. The requirements sign the design off only when one `make signoff` on a clean checkout gives SIGNOFF PASS at every level and the project's own checks pass, and no such run has passed on the mended top yet. Its best layout, top run t12 on lane run 27, passed every check when its stages and checks were run one by one in one build folder: `signoff run signoff/creeper_tpc.toml --record` gave SIGNOFF PASS (30 passed), `signoff run signoff/tpc_lane.toml` gave SIGNOFF PASS (30 passed), and every project row passed on the same databases. t12 was not built by make in one pass. It is t10's routed hold-ECO database with only the final stage made again, after the east tree swap was added to that stage. A `make signoff` on a clean checkout of commit 4deca32 was started to settle it (runs/creeper_tpc_clean_signoff.rst). Release 1.0 (below) was signed off against the limits it was released under, and does not meet the core_rst_n budget added since.
+make builds the top from release 1.0's RTL with the core reset mend (eco/core_reset), with core_rst_n timed as a west input. That top is **not signed off**. The requirements sign the design off only when one `make signoff` on a clean checkout gives SIGNOFF PASS at every level and the project's own checks pass, and no such run has passed on the mended top yet. Its best layout, top run t12 on lane run 27, passed every check when its stages and checks were run one by one in one build folder: `signoff run signoff/creeper_tpc.toml --record` gave SIGNOFF PASS (30 passed), `signoff run signoff/tpc_lane.toml` gave SIGNOFF PASS (30 passed), and every project row passed on the same databases. t12 was not built by make in one pass. It is t10's routed hold-ECO database with only the final stage made again, after the east tree swap was added to that stage. A `make signoff` on a clean checkout of commit 4deca32 rebuilt the lane and the top up to detailed routing byte for byte as t12's databases, and was stopped in the top's hold ECO, so it has no verdict yet (runs/creeper_tpc_clean_signoff.rst). Release 1.0 (below) was signed off against the limits it was released under, and does not meet the core_rst_n budget added since.
 
 The two faults mended since release 1.0 (doc/design_review.rst, section Found after release):
 
