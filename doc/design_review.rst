@@ -200,4 +200,4 @@ Two faults of release 1.0 were found after it was signed off, both at the core r
      - high
      - core_rst_n has the west input budget in func (0 to 450 ps from the mean clock arrival), and the flow repairs its hold like every other input.
      - Sign-off slack of the top in func at SS and FF, and the model check of the hand-off Liberty.
-     - Pass on top run t12, with its stages and checks run one by one. The mended top is not signed off, since no ``make signoff`` on a clean checkout has passed on it. On t12, core_rst_n reads setup +82.4 ps at SS and hold +21.8 ps at FF in sign-off's timing, and the model check's core_reset group passes at every corner. Release 1.0 rebuilt to global route and timed with the new constraints: -75.6 ps and -1.9 ps (estimates).
+     - Pass on top run t13, the clean ``make signoff`` of the mended top, which rebuilt t12. On t12, core_rst_n reads setup +82.4 ps at SS and hold +21.8 ps at FF in sign-off's timing, and the model check's core_reset group passes at every corner. Release 1.0 rebuilt to global route and timed with the new constraints: -75.6 ps and -1.9 ps (estimates).

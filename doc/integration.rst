@@ -3,7 +3,7 @@ Integration of creeper-tpc
 
 creeper-tpc is delivered as a hard macro. It sits between the PCIe DMA engine on its west edge and the transport on its east edge. Descriptor posts and completion events arrive on the north edge and software reaches the registers over APB on the south edge. The ports and formats are given in the interface note (Interface of creeper-tpc). This note gives what the chip team needs to place, power, clock and time the block, and what its neighbours must do so that it works.
 
-Release 1.0 is signed off. Since its release, core_rst_n has the west input budget with a hold check (section Reset), which release 1.0 does not meet, and make builds the top from release 1.0's RTL with the core reset mend of the specification (section Clocks, resets and modes). That top is not signed off, because no ``make signoff`` on a clean checkout has passed on it yet. Its best layout, run t12 on lane run 27, passed sign-off's checks and the project's own when they were run one by one in one build folder (SIGNOFF PASS at both levels, and the release run of the top passes too). t12 meets the core_rst_n budget (setup +82.4 ps at SS, hold +21.8 ps at FF), and its Liberty views, committed in views/creeper_tpc, carry the pin's hold arc. Its pins and outline are set by the same scripts as release 1.0's. The closing run (one ``make signoff`` on a clean checkout of commit 2c66538) gave SIGNOFF PASS for lane run 25 and top run t8, every project check passed, flat timing included (hold +11.5 ps), and the release runs (``signoff run --release``) passed at both levels. The figures below are those of the closing run (runs/creeper_tpc_signoff_3.rst). Lane run 25 rebuilt run 24 with the same databases. Top run t8 has the same databases as t7 up to routing and differs from its ECO on (the lane scan-input buffers and a slew repair on its own routes), so the outline, pins, lane positions and chains of t7 are also t8's. The clock insertion delays of the routed top and the hold buffers by port come from lane run 26 and top run t9, which rebuild release 1.0 (run 25 and t8) from the same flow with ``make lane`` and ``make top``. Run 26 repeats the sign-off figures of run 25. Sign-off was not run on t9, but its ECO added the same 1,540 cells as t8's and ended at the same hold slack in the flow's extraction. The hand-off check was measured on t7 only and names it.
+Release 1.0 is signed off. Since its release, core_rst_n has the west input budget with a hold check (section Reset), which release 1.0 does not meet, and make builds the top from release 1.0's RTL with the core reset mend of the specification (section Clocks, resets and modes). That top is signed off: one ``make signoff`` on a clean checkout of commit 4deca32 gave SIGNOFF PASS at both levels and every project check passed (lane run 28 and top run t13, runs/creeper_tpc_clean_signoff.rst). It rebuilt lane run 27 and top run t12, on which the release run of the top passes too. t12 meets the core_rst_n budget (setup +82.4 ps at SS, hold +21.8 ps at FF), and its Liberty views, committed in views/creeper_tpc, carry the pin's hold arc. Its pins and outline are set by the same scripts as release 1.0's. The closing run (one ``make signoff`` on a clean checkout of commit 2c66538) gave SIGNOFF PASS for lane run 25 and top run t8, every project check passed, flat timing included (hold +11.5 ps), and the release runs (``signoff run --release``) passed at both levels. The figures below are those of the closing run (runs/creeper_tpc_signoff_3.rst). Lane run 25 rebuilt run 24 with the same databases. Top run t8 has the same databases as t7 up to routing and differs from its ECO on (the lane scan-input buffers and a slew repair on its own routes), so the outline, pins, lane positions and chains of t7 are also t8's. The clock insertion delays of the routed top and the hold buffers by port come from lane run 26 and top run t9, which rebuild release 1.0 (run 25 and t8) from the same flow with ``make lane`` and ``make top``. Run 26 repeats the sign-off figures of run 25. Sign-off was not run on t9, but its ECO added the same 1,540 cells as t8's and ended at the same hold slack in the flow's extraction. The hand-off check was measured on t7 only and names it.
 
 Outline and placement
 ---------------------

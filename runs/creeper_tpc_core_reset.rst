@@ -201,4 +201,4 @@ The setup figure rose from t10's +63.5 ps because the merger's registers now sit
 
 Project rows on t12 with lane run 27: scan shift of 40 top chains and 4 lane chains, the four-state reset, the audit (top SLVT 2.7%, lane 11.5%, no removed master), flat timing (setup +14.9 ps, hold +11.3 ps), the bounds (13 and 1 cycles, from the RTL) and the latency row (19 cycles) all pass. ``make handoff-check`` on t12's hand-off passes: the model check at slow, typical and fast, with the core_reset group within its limits at each, and the numeric SDC's port slacks in all twelve cases. The views it wrote again equal the committed ones. The routed picture made again from t12 is byte for byte t10's, since no route or placement changed.
 
-Not run: ``make signoff`` on a clean checkout (about eight hours on this machine) and ECO 1 on the new top (deferred).
+Not run here: ``make signoff`` on a clean checkout, which followed (runs/creeper_tpc_clean_signoff.rst), and ECO 1 on the new top (deferred).

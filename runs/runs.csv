@@ -50,5 +50,5 @@ eco1-4,creeper_tpc_eco1,counter and word in two rows bit by bit over 64 um (scra
 t10,creeper_tpc,release 1.0 RTL with the core reset mend; core_rst_n timed as a west input (0 to 450 ps); hold ECO with two whole routes; setup swap of 4 cells to SLVT,sign-off: 29 passed; clocks failed (port skew 55.9 ps at SS against 50),+16.3 (sign-off SS; core_rst_n +63.5),0,+11.3 (sign-off FF; core_rst_n +20.4),0,0,4757.5,creeper_tpc_core_reset.rst
 t11,creeper_tpc,release 1.0 rebuilt to global route (sources of 9577f7f) to time core_rst_n with the present SDC,global route (scratch; no layout kept),core_rst_n -75.6 (estimated SS),-,core_rst_n -1.9 (estimated FF),0,-,-,creeper_tpc_core_reset.rst
 t12,creeper_tpc,t10's routed ECO database; final stage again with the 7 branching buffers of the east register tree at RVT (no route changed),sign-off: SIGNOFF PASS (30 passed; port skew 35.4 ps at SS); release run SIGNOFF PASS (31 passed),+14.9 (sign-off SS; core_rst_n +82.4),0,+11.3 (sign-off FF; core_rst_n +21.8),0,0,4757.5,creeper_tpc_core_reset.rst
-28,tpc_lane,clean make signoff of 4deca32 (lane part); no change against run 27,final and views; every stage database byte for byte run 27's; no sign-off run yet,-,-,-,0,-,2685.1,creeper_tpc_clean_signoff.rst
-t13,creeper_tpc,clean make signoff of 4deca32 (top part); no change against t12,hold ECO (stopped in its first route); synthesis to detailed route byte for byte t10's,-,-,-,0,-,-,creeper_tpc_clean_signoff.rst
+28,tpc_lane,clean make signoff of 4deca32 (lane part); no change against run 27,sign-off: SIGNOFF PASS (29 passed; lock not applicable in the clone),+214.6 (sign-off SS),0,+12.0 (sign-off FF),0,0,2685.1,creeper_tpc_clean_signoff.rst
+t13,creeper_tpc,clean make signoff of 4deca32 (top part); no change against t12,sign-off: SIGNOFF PASS (30 passed); every project row passed; views byte for byte t12's,+14.9 (sign-off SS),0,+11.3 (sign-off FF),0,0,4757.5,creeper_tpc_clean_signoff.rst

@@ -4,11 +4,11 @@ creeper-tpc is the triggered-put gradient compression engine of an 800G NIC. Eig
 
 <img src="runs/creeper_tpc_routed.png" alt="routed top" width="180">
 
-The picture is the routed top of run t12 (`make top-picture`): the eight lanes in one column, the west and east strips with the port registers, the north end with the descriptors and the in-flight queue, and the APB crossing at the south end.
+The picture is the routed top of run t13 (`make top-picture`, byte for byte the picture of t12): the eight lanes in one column, the west and east strips with the port registers, the north end with the descriptors and the in-flight queue, and the APB crossing at the south end.
 
 ## Status
 
-make builds the top from release 1.0's RTL with the core reset mend (eco/core_reset), with core_rst_n timed as a west input. That top is **not signed off**. The requirements sign the design off only when one `make signoff` on a clean checkout gives SIGNOFF PASS at every level and the project's own checks pass, and no such run has passed on the mended top yet. Its best layout, top run t12 on lane run 27, passed every check when its stages and checks were run one by one in one build folder: `signoff run signoff/creeper_tpc.toml --record` gave SIGNOFF PASS (30 passed), `signoff run signoff/tpc_lane.toml` gave SIGNOFF PASS (30 passed), and every project row passed on the same databases. t12 was not built by make in one pass. It is t10's routed hold-ECO database with only the final stage made again, after the east tree swap was added to that stage. A `make signoff` on a clean checkout of commit 4deca32 rebuilt the lane and the top up to detailed routing byte for byte as t12's databases, and was stopped in the top's hold ECO, so it has no verdict yet (runs/creeper_tpc_clean_signoff.rst). Release 1.0 (below) was signed off against the limits it was released under, and does not meet the core_rst_n budget added since.
+make builds the top from release 1.0's RTL with the core reset mend (eco/core_reset), with core_rst_n timed as a west input. That top is **signed off**. One `make signoff` on a clean checkout of commit 4deca32 gave SIGNOFF PASS for tpc_lane (lane run 28) and creeper_tpc (top run t13), and every project row passed (runs/creeper_tpc_clean_signoff.rst). It rebuilt lane run 27 and top run t12, whose figures had been measured with stages and checks run one by one (runs/creeper_tpc_core_reset.rst): the ECO and the final stage print the same lines, the hand-off views are byte for byte the committed ones, and the sign-off figures are the same. Release 1.0 (below) was signed off against the limits it was released under, and does not meet the core_rst_n budget added since.
 
 The two faults mended since release 1.0 (doc/design_review.rst, section Found after release):
 
@@ -17,7 +17,7 @@ The two faults mended since release 1.0 (doc/design_review.rst, section Found af
 
 ## Targets and results
 
-The figures come from top run t12 on lane run 27 (runs/creeper_tpc_core_reset.rst), judged by `signoff run signoff/tpc_lane.toml` (SIGNOFF PASS, 30 passed) and `signoff run signoff/creeper_tpc.toml --record` (SIGNOFF PASS, 30 passed), with the flow and views of commit 2a31108, and by the project's own rows run on the same databases. They come from `make lane`, `make top`, `make handoff` and the rows run one by one in one build folder, not from one `make signoff` on a clean checkout, so they are not sign-off figures. Lane run 27 rebuilt run 25 and repeats its figures.
+The figures come from the clean `make signoff` of commit 4deca32 (lane run 28, top run t13): `signoff run signoff/tpc_lane.toml` (SIGNOFF PASS, 29 passed), `signoff run signoff/creeper_tpc.toml` (SIGNOFF PASS, 30 passed) and the project's rows in build/signoff/summary.txt. The lock check had nothing to judge in that clone, which has no locked limits beside it, and `signoff lock` in the working checkout passes. Runs 28 and t13 repeat the figures of runs 27 and t12.
 
 | Target (specification) | Limit | Measured | Check |
 |---|---|---|---|
@@ -29,15 +29,15 @@ The figures come from top run t12 on lane run 27 (runs/creeper_tpc_core_reset.rs
 | Bench runs | all pass | 16 of 16 (top), 15 of 15 (lane) | signoff bench |
 | Coverage, lines and branches | 90% | top 100% and 100% (702 and 257), lane 100% and 100% | signoff coverage |
 | Mutants caught | 85% overall, 70% in control | top 28 of 30 and 19 of 20; lane passed | signoff mutants |
-| Lane cells (synthesis) | 48,000 ceiling | 15,486 (14,692 without buffers) | lane run 27 |
-| Top cells (synthesis, lanes apart) | 40,000 ceiling | 17,536 | top run t12 (synthesis of t10) |
-| Lane setup and hold, sign-off | 0 ps | setup +214.6 ps (func, SS), hold +12.0 ps (FF) | lane run 27 |
-| Top setup and hold, sign-off | 0 ps | setup +14.9 ps (func, SS), hold +11.3 ps (FF), every mode and corner met | top run t12 |
+| Lane cells (synthesis) | 48,000 ceiling | 15,486 (14,692 without buffers) | lane run 28 |
+| Top cells (synthesis, lanes apart) | 40,000 ceiling | 17,536 | top run t13 |
+| Lane setup and hold, sign-off | 0 ps | setup +214.6 ps (func, SS), hold +12.0 ps (FF) | lane run 28 |
+| Top setup and hold, sign-off | 0 ps | setup +14.9 ps (func, SS), hold +11.3 ps (FF), every mode and corner met | top run t13 |
 | core_rst_n, west input budget with hold | 0 to 450 ps, met | setup +82.4 ps (SS, u_merger.tx_eop), hold +21.8 ps (FF, lane 3's slice valid) | signoff slack, t12 |
-| Lane clocks | port skew 50 ps, clock-pin slew 60 ps | 31.0 ps at SS; 43.1 ps at TT | lane run 27 |
-| Top clocks | port skew 50 ps, clock-pin slew 60 ps | 35.4 ps at SS, 30.1 ps at TT, 30.4 ps at FF; 41.1 ps at TT | top run t12 |
+| Lane clocks | port skew 50 ps, clock-pin slew 60 ps | 31.0 ps at SS; 43.1 ps at TT | lane run 28 |
+| Top clocks | port skew 50 ps, clock-pin slew 60 ps | 35.4 ps at SS, 30.1 ps at TT, 30.4 ps at FF; 41.1 ps at TT | top run t13 |
 | Data slew, capacitance, fanout | 320 ps, Liberty | top worst slew 253.7 ps at SS, no pin over at either level | signoff electrical |
-| Flat timing, top with eight lanes | 0 ps | setup +14.9 ps, hold +11.3 ps over func and shift at both corners | flow/flat, t12 with run 27 |
+| Flat timing, top with eight lanes | 0 ps | setup +14.9 ps, hold +11.3 ps over func and shift at both corners | flow/flat, t13 with run 28 |
 | Scan shift, final netlists | every chain | lane 4 chains, top 40 chains with the lanes | tests/scan |
 | Four-state reset, final netlist | no unknown control output | passes | tests/fourstate |
 | Gate-level runs, random and all-ones starts | all pass | 24 of 24 at both levels | signoff gatesim |
@@ -50,14 +50,14 @@ The figures come from top run t12 on lane run 27 (runs/creeper_tpc_core_reset.rs
 | Utilization | - | lane 66.8%, top 79.5% with the lanes | final databases |
 | Top outline | about 2.5 to 1 | 192.51 x 481.14 um (2.50), lane die 166.32 x 50.76 um | locked goal die_area_um2, both levels |
 | Committed views against the rebuilt ones | equal | equal at both levels | signoff rebuilt |
-| Hand-off check | port groups within limits, numeric SDC within 0.01 ps | passes at slow, typical and fast, every mode | `make handoff-check` |
+| Hand-off check | port groups within limits, numeric SDC within 0.01 ps | passes at slow, typical and fast, every mode (t12; not part of `make signoff`, and not run on t13, whose views are t12's) | `make handoff-check` |
 
 The port skew at SS, which failed on t10 (55.9 ps, the merger's port registers early on the east register tree), is mended in the final stage: it swaps the 7 branching buffers of that tree from LVT to RVT of the same size, with no route changed (flow/creeper_tpc/final_pre.tcl, section EAST TREE LATER). t12 is t10's final stage made again with it. `signoff run signoff/creeper_tpc.toml --release` on t12 gave SIGNOFF PASS (31 passed), and on lane run 27 SIGNOFF PASS (30 passed).
 
 What is open:
 
-- The mended top is not signed off until one `make signoff` on a clean checkout passes (Status). The figures above come from the stages and rows run one by one.
-- Why t10's east tree came out earlier than release 1.0's was not traced.
+- Why t10's east tree came out earlier than release 1.0's was not traced. The clean run builds that tree again from the committed scripts, so the port skew no longer rests on a database that make did not build.
+- `make handoff-check` is outside `make signoff` and was run on t12, not on t13.
 - signoff/pending is empty.
 
 The hold ECO's own extraction left setup at -3.7 ps at SS on u_inflight_queue.head_tag. The final stage's setup swap to SLVT (flow/creeper_tpc/final_pre.tcl) mended that on t10 with 4 cells. On t12 the later east tree gave those paths their slack (their capture registers are on it), and the swap found no cell under its target of +15 ps. The top carries 1,273 cells from the ECO beside the flow's own hold buffers. The mutants that survive on the mended copy are release 1.0's.
